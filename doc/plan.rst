@@ -1,0 +1,320 @@
+Meshlet primitive assembler: design plan
+=======================================
+
+The meshlet primitive assembler sits between the mesh-shader cores of one shader
+engine and its setup unit. Each core writes finished meshlets into its own
+hardened partition, ``mpa_part``, over a 144-bit credit link. The partition stores
+the meshlet, unpacks and culls its primitives, and fetches the three vertex
+positions of every surviving triangle, two triangles a clock. The top,
+``mpa_top``, merges the partitions' triangle streams back into submission order
+onto an 832-bit link to the setup unit, returns buffer releases to the dispatcher
+in the same order, and carries an 8-bit control ring through every partition.
+
+The block is built in ASAP7 at 1.125 GHz (889 ps at the SS corner, 0.63 V,
+100 C) with OpenROAD-flow-scripts and our own Tcl hooks. Everything seen at the
+ports and registers is specified in doc/interface.rst; this document explains how
+the design meets it and derives its main sizes and margins.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels
+     - ``mpa_part`` (partition), ``mpa_top`` (top, instances ``u_part0`` to ``u_part7``)
+   * - clocks (SDC name = port)
+     - ``clk_core`` 889 ps, ``clk_ring`` 5 ns, asynchronous to each other
+   * - resets
+     - ``rst_core_n``, ``rst_ring_n``, active low
+   * - modes
+     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+   * - sizing parameter
+     - ``PARTITIONS``, 6 to 8, default 8
+   * - sign-off configurations
+     - signoff/mpa_part.toml, signoff/mpa_top.toml
+
+Normal operation
+----------------
+
+A core sends a meshlet as a header, its vertex positions and its primitive
+records (doc/interface.rst gives the beats). The partition's link receiver
+writes each beat into a small input FIFO and drains it into three stores: the
+meshlet table (one entry per meshlet), the vertex store (512 positions) and the
+primitive store (512 records). Each drained beat returns one credit. Once a
+meshlet is stored in whole it can become the partition's head, which the
+partition reports to the top.
+
+The top's order control holds the sequence number it expects next. When some
+partition reports that number as its head, the top grants it the turn with a
+one-cycle pulse on ``pair_turn``. The partition then streams the meshlet's
+triangle pairs onto the spine, where every partition's ``pair_data`` is ORed into
+the output FIFO at the east end. Only the turn holder drives the spine, so the OR
+never mixes two partitions. The turn ends when the meshlet's last pair reaches
+the FIFO; the top then queues the meshlet's release for the dispatcher and moves
+the expected number on.
+
+Inside the partition, unpack reads four records a clock (one quad from each of
+the two primitive macros), drops culled triangles, and pairs the survivors in
+record order. Each pair has six slots, one per vertex, each with a 9-bit store
+address (the meshlet's vertex base plus the index). The bank arbiter grants the
+slots that can read this cycle, the eight vertex banks read, and the crossbar
+moves the positions into the slot registers at the spine edge, which drive
+``pair_valid`` and ``pair_data``.
+
+Read path
+~~~~~~~~~
+
+Counted from the edge that loads the primitive read address of a partition that
+holds the turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - where
+   * - 1
+     - primitive macros read; records registered
+     - partition, outer edge
+   * - 2
+     - cull, compaction and pairing, store addresses, address compares; pair
+       queue (bypassed when empty)
+     - partition
+   * - 3
+     - bank arbitration; bank read addresses registered at the macros
+     - partition, bank channels
+   * - 4
+     - vertex macros read; bank read registers beside each bank
+     - partition, bank channels
+   * - 5
+     - crossbar; slot registers drive ``pair_valid`` and ``pair_data``
+     - partition, crossbar band and spine edge
+   * - 6
+     - spine OR into the output FIFO; the FIFO head is the output register
+     - top, spine and east end
+
+A triangle is therefore on ``setup_data`` six cycles after its record is read,
+which leaves three cycles of the nine-cycle limit for a register that timing
+may need. Once a pair is issued from the pair queue it always reaches the FIFO,
+because nothing after the issue point stalls. The final cycle counts of the RTL
+are in the Status section.
+
+Vertex store and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Position address a (9 bits) sits in row a[8:3] of bank a[2:0] XOR a[5:3] XOR
+a[8:6]. With plain a[2:0] as the bank, a row-order mesh 8 vertices wide puts
+both vertices of every vertical edge in one bank, and five of seven strips
+conflict on every pair. The XOR fold spreads strides of 8 and 64 over the eight
+banks while keeping the row as a[8:3], so each bank still holds one 64-entry
+half of the store per macro pair. The cycle model (model/README.rst) gives the
+figures for both mappings.
+
+Slots with equal addresses in one pair read once. A slot whose address is held,
+valid, in the previous pair's slot registers is taken from there (previous-pair
+reuse). Held slots are invalid after a core reset, at the first pair of every
+meshlet, and for an invalid triangle, so reuse never crosses a meshlet or a
+reset. Of the remaining slots, two that need different rows of one bank
+conflict: the arbiter grants slot j unless an earlier pending slot needs another
+row of the same bank, which is 15 compares and one level of masking, so it
+resolves in one cycle. A pair leaves when all six slots are filled, so a pair
+that needs k rows of one bank costs k cycles.
+
+Throughput
+~~~~~~~~~~
+
+One core link carries one beat a clock, and a 64-vertex meshlet of 124
+triangles is 96 beats, so one core alone feeds at most 1.29 triangles a clock.
+The engine meets 1.5 triangles a clock only because the dispatcher spreads
+consecutive meshlets over the cores (round robin in the workload) and each
+partition stores whole meshlets ahead of its turn. The vertex path itself must
+reach 1.6 triangles a clock with its stores preloaded, to leave room for the
+turn gaps. The figures from the cycle model and from the bench are in the Status
+section.
+
+Clocks
+------
+
+``clk_core`` clocks everything but the ring. ``clk_ring`` clocks the ring nodes
+and the ring side of each node's handshake. The two are asynchronous. Every
+crossing is either a two-flop synchronizer (``mpa_sync``) or data held stable
+under a synchronized qualifier (the view enable going down, the status values
+coming up), and the SDC bounds each with a maximum delay and removes only its
+hold check.
+
+Clock gates are our own wrapper (``mpa_clock_gate``) around the ASAP7 ICG, with
+its test enable on ``scan_en``. They gate the wide registers: the input FIFO,
+the bank read registers, the slot registers, the output FIFO entries and the
+output register. ``setup_ready`` reaches only the output register's clock-gate
+enable and the FIFO pointers, so its fanout is tens of gates and not 808 flops.
+
+The SRAM clock pins are taken off the tree builder's macro tree and hung on the
+register tree after it is built, so the macros are clocked with their registers.
+
+Resets
+------
+
+Each raw reset is synchronized once in the top by two plain flops (so both
+clocks run during reset) and sent to the top's logic and to every partition
+through two more registers, the same number for all. Every flop is reset
+synchronously or not at all, because ASAP7's scan flops have no asynchronous
+reset. The wide data registers (FIFO entries, bank read registers, slot
+registers) have no reset; their valid bits do.
+
+A core reset alone discards every meshlet in flight and empties every queue.
+The cores' link senders and the dispatcher take the same reset, so credits and
+sequence numbers restart together. The partitions return their credits in a
+fixed window after the reset (doc/interface.rst), which gives every core a known
+deadline to leave reset. After a core reset the partition's copy of the view
+enable is invalid, and unpack waits before its first meshlet until the ring side
+has delivered a value; the handshake runs continuously, so the delivery does not
+depend on the ring side seeing a short core reset.
+
+A ring reset alone returns the ring registers to their defaults and drops
+frames in flight, while triangles keep flowing. The core side keeps its copy of
+the view enable until the next handshake delivers the default.
+
+Scan
+----
+
+Every flop is replaced by SDFH and stitched into chains of at most 1,500 flops,
+each on one clock, so no lockup latch is needed. A partition declares six chains
+(five on ``clk_core``, one on ``clk_ring``) and the top eight of its own (seven
+and one), so the top has 8 + 6 x 8 = 56 chains. No chain ends on a
+synchronizer's first stage. ``scan_en`` is also the clock gates' test enable.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2.2:1. The partitions sit in two rows of four,
+the upper row (``u_part0`` to ``u_part3``, west to east) at R0 and the lower row
+(``u_part4`` to ``u_part7``) mirrored about the x axis, so every partition's
+output edge faces the central horizontal spine. Plain channels between columns
+are at most 12 um wide. The mesh-shader links enter over their partitions on the
+north and south edges; the setup link and ring-out leave on the east edge, and
+the dispatcher link and ring-in enter on the west edge. The east end holds the
+output FIFO, the order control and the output register against the setup pins.
+
+Inside a partition the data runs from the outer edge to the spine edge. The
+``ms_`` pins and the link receiver sit on the outer edge beside the two
+primitive macros. The sixteen vertex macros form eight bank pairs in two rows of
+four; in each pair the two macros face their pin edges into a shared channel
+that holds the bank's address and read registers. The crossbar lies in the band
+between the two rows, and the slot registers line the spine edge under the
+``pair_`` pins. Macros stay at R0 and MY, never rotated.
+
+Partitions route on M1 to M6 with their power pins on M6. The top routes signals
+up to M7 and carries power on M8 and M9, joined to every partition's M6 pins.
+The top's feed points are modelled as a 40 um staggered bump array. The 3%
+static IR-drop limit is shared between the levels because their drops add:
+1.0% inside a partition and 2.0% for the top.
+
+The measured sizes (partition outline, spine height, channel widths) and their
+derivations are in the Status section.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay is common to both sides of a port path. The output and input
+registers of a port must sit within the tree's balance.
+
+.. list-table:: Top ports (the specification's)
+   :header-rows: 1
+
+   * - ports
+     - delay outside (ps)
+     - left inside (ps)
+   * - ``ms_*``
+     - 355
+     - 534
+   * - ``disp_*``
+     - 445
+     - 444
+   * - ``setup_*``
+     - 578
+     - 311
+   * - ``ring_*`` (on ``clk_ring``)
+     - 2000
+     - 3000
+
+The setup link is the hard one. 889 - 578 - 27 ps of uncertainty leaves 284 ps,
+less OCV, for the output register's clock-to-output (70 to 95 ps for SDFH at SS),
+the port buffer and the wire. The output register therefore sits at the east
+edge, and ``setup_ready`` drives only clock-gate enables and pointers.
+
+A partition gets its share of each top budget after the top's port buffer and
+wire:
+
+.. list-table:: Partition budgets
+   :header-rows: 1
+
+   * - partition ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - derivation
+   * - ``ms_valid``, ``ms_data``, ``ms_credit``
+     - ``clk_core``
+     - 400
+     - 400
+     - top's 355 plus about 45 for the top's port buffer and wire
+   * - ``pair_valid``, ``pair_data``
+     - ``clk_core``
+     -
+     - 711
+     - the partition keeps 20% of the period (178 ps) from its slot registers
+       to its pins; the spine OR chain and the FIFO's setup get the rest
+   * - ``pair_head_valid``, ``pair_head_seq``
+     - ``clk_core``
+     -
+     - 600
+     - registered at both ends, about 600 um of spine wire in the top
+   * - ``pair_turn``, ``pair_stop``
+     - ``clk_core``
+     - 600
+     -
+     - registered at the top, the same spine wire
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 300
+     -
+     - the top's distribution register and wire; the partition needs the rest
+       for its own reset fan-out
+   * - ``ring_*``, ``rst_ring_n``
+     - ``clk_ring``
+     - 2500
+     - 2500
+     - node-to-node paths through the top, half the ring period on each side
+   * - ``scan_*``
+     - shift
+     - 4000
+     - 4000
+     - the top's shift budget
+
+Every port has a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. Derates are 5% on
+cells and nets, early and late, and 10% on the fakeregfile macros, which have a
+typical view only; every macro figure is therefore an estimate. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
+
+Flat timing across both levels, with every partition's parasitics, is the final
+judge of these budgets.
+
+Late ECO provision
+------------------
+
+After sign-off, a triangle with two equal indices is to be dropped as if culled.
+The check belongs in the cull stage, ahead of compaction: three 8-bit compares
+on each of the four records of cycle 1, ORed into that record's cull input,
+about 150 instances. A compare after compaction could not remove a triangle from
+a pair already formed. Spare cells are placed beside the record registers from
+the first floorplan, and cycle 2 keeps slack for the added gates.
+
+Status
+------
+
+This section is filled in from the runs as they land (runs/README.rst gives each
+run).
