@@ -1,0 +1,106 @@
+// Slot registers at the spine edge and the gated pair output.
+module mpa_pair_out (
+    input          clk_core,
+    input          rst_core_n,
+    input          scan_en,
+
+    input          read_done,
+    input  [36:0]  read_sideband,
+
+    input  [5:0]   slot_load,
+    input  [767:0] slot_next,
+    output [767:0] slot_data,
+
+    output         pair_valid,
+    output [804:0] pair_data
+);
+
+    // Crossbar cycle
+    reg        cross_done;
+    reg [36:0] cross_sideband;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            cross_done <= 1'b0;
+        end else begin
+            cross_done <= read_done;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        cross_sideband <= read_sideband;
+    end
+
+    // Slot registers
+    genvar j;
+    generate
+        for (j = 0; j < 6; j = j + 1) begin : g_slot
+            wire        slot_clk;
+            reg [127:0] slot_register;
+
+            mpa_clock_gate u_slot_gate (
+                .clk         (clk_core),
+                .enable      (slot_load[j]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_register <= slot_next[128*j +: 128];
+            end
+
+            assign slot_data[128*j +: 128] = slot_register;
+        end
+    endgenerate
+
+    // Output valid and sideband
+    reg        sending;
+    reg [34:0] sideband;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            sending <= 1'b0;
+        end else begin
+            sending <= cross_done;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        sideband <= cross_sideband[36:2];
+    end
+
+    // Output gating. The slot registers keep the pair for the next pair's
+    // reuse, so the output is gated rather than the registers cleared. Each
+    // 64-bit half of a slot has its own copy of the send flag, so a copy
+    // drives about 64 gates and pair_data keeps to its output budget. The
+    // keep attribute stops synthesis merging the copies.
+    wire [11:0] send_copy;
+
+    generate
+        for (j = 0; j < 12; j = j + 1) begin : g_gate
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk_core) begin
+                if (!rst_core_n) begin
+                    copy <= 1'b0;
+                end else begin
+                    copy <= cross_done & cross_sideband[j/6];
+                end
+            end
+
+            assign send_copy[j] = copy;
+            assign pair_data[64*j +: 64] = slot_data[64*j +: 64] & {64{send_copy[j]}};
+        end
+    endgenerate
+
+    assign pair_valid = sending;
+    assign pair_data[769:768] = {send_copy[6], send_copy[0]};
+    assign pair_data[773:770] = sideband[3:0] & {4{send_copy[1]}};
+    assign pair_data[777:774] = sideband[7:4] & {4{send_copy[7]}};
+    assign pair_data[785:778] = sideband[15:8] & {8{send_copy[2]}};
+    assign pair_data[793:786] = sideband[23:16] & {8{send_copy[8]}};
+    assign pair_data[803:794] = sideband[33:24] & {10{sending}};
+    assign pair_data[804] = sideband[34] & sending;
+
+endmodule

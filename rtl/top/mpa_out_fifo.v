@@ -1,0 +1,153 @@
+// Output FIFO. Seven storage entries and the output register, which is the
+// head and drives setup_data directly. A beat goes straight into the output
+// register when the storage is empty and the register is free, and into the
+// entry under the write pointer otherwise. setup_ready only reaches the clock
+// gate enables and the pointer, count and valid flops, never the 808-bit data
+// path: the data inputs are selected by registered state alone.
+//
+// pair_stop threshold. Let O(t) be the beats held after edge t (storage plus
+// output register). pair_stop is registered from O(t) at edge t + 1 and the
+// partition registers it again at t + 2, so an issue at edge e was allowed by
+// O(e - 3). A pair issued at edge e reaches the FIFO at e + 4 or later: it
+// goes through arbitration, the bank address and read registers and the slot
+// registers, one pair per stage, in order. The pairs that arrive after edge
+// e - 3 up to and including this one are the four in flight at e - 3 and the
+// issues at e - 2, e - 1 and e, seven in all. So with O(e - 3) <= 1 the FIFO
+// holds at most seven beats before an arrival and eight after it, and we
+// stop while O >= 2, which is while a beat waits in the storage. An arrival
+// never finds the storage full, so a full storage is not written at all. With
+// setup_ready high the storage stays empty and pair_stop never rises.
+//
+// The entry under the write pointer is loaded from the spine in every cycle of
+// a turn in which the beat might have to be stored, and the write pointer
+// moves only when the beat is kept, so the late spine bits reach the pointer
+// flops and never the clock gate enables.
+module mpa_out_fifo (
+    input          clk_core,
+    input          rst_core_n,
+    input          scan_en,
+    input  [807:0] beat,
+    input          write,
+    input          window,
+    input          setup_ready,
+    output         setup_valid,
+    output [807:0] setup_data,
+    output         pair_stop,
+    output         empty
+);
+
+    localparam ENTRIES     = 7;
+    localparam GROUPS      = 8;
+    localparam GROUP_WIDTH = 101;
+
+    reg  [ENTRIES-1:0]         write_pointer;
+    reg  [ENTRIES-1:0]         read_pointer;
+    reg  [2:0]                 count;
+    reg                        out_valid;
+    reg                        stop_q;
+
+    wire [808*ENTRIES-1:0]     entry_data;
+    wire [807:0]               out_data;
+    reg  [807:0]               entry_selected;
+    integer                    k;
+
+    wire storage_empty = (count == 3'd0);
+    wire storage_full  = (count == ENTRIES[2:0]);
+
+    // the only setup_ready terms
+    wire out_free      = !out_valid || setup_ready;
+    wire out_load      = out_free && (window || !storage_empty);
+    wire storage_load  = window && !storage_full && !(storage_empty && out_free);
+    wire write_advance = write && !(storage_empty && out_free);
+    wire read_advance  = out_free && !storage_empty;
+
+    // pointers and count
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            write_pointer <= {{(ENTRIES-1){1'b0}}, 1'b1};
+            read_pointer <= {{(ENTRIES-1){1'b0}}, 1'b1};
+            count <= 3'd0;
+            out_valid <= 1'b0;
+            stop_q <= 1'b0;
+        end else begin
+            if (write_advance) begin
+                write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+            end
+            if (read_advance) begin
+                read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
+            end
+            if (write_advance && !read_advance) begin
+                count <= count + 3'd1;
+            end else if (!write_advance && read_advance) begin
+                count <= count - 3'd1;
+            end
+            if (out_free) begin
+                out_valid <= !storage_empty || write;
+            end
+            stop_q <= !storage_empty;
+        end
+    end
+
+    // storage entries
+    genvar e;
+    genvar g;
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+            wire entry_load = storage_load && write_pointer[e];
+            for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+                wire                   gated_clk;
+                reg  [GROUP_WIDTH-1:0] data;
+
+                mpa_clock_gate u_clock_gate (
+                    .clk         (clk_core),
+                    .enable      (entry_load),
+                    .test_enable (scan_en),
+                    .gated_clk   (gated_clk)
+                );
+
+                always @(posedge gated_clk) begin
+                    data <= beat[GROUP_WIDTH*g +: GROUP_WIDTH];
+                end
+
+                assign entry_data[808*e + GROUP_WIDTH*g +: GROUP_WIDTH] = data;
+            end
+        end
+    endgenerate
+
+    // head entry select
+    always @(*) begin
+        entry_selected = 808'd0;
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            entry_selected = entry_selected | (entry_data[808*k +: 808] & {808{read_pointer[k]}});
+        end
+    end
+
+    wire [807:0] out_next = storage_empty ? beat : entry_selected;
+
+    // output register
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : g_out_group
+            wire                   gated_clk;
+            reg  [GROUP_WIDTH-1:0] data;
+
+            mpa_clock_gate u_clock_gate (
+                .clk         (clk_core),
+                .enable      (out_load),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                data <= out_next[GROUP_WIDTH*g +: GROUP_WIDTH];
+            end
+
+            assign out_data[GROUP_WIDTH*g +: GROUP_WIDTH] = data;
+        end
+    endgenerate
+
+    assign setup_valid = out_valid;
+    assign setup_data = out_data;
+    assign pair_stop = stop_q;
+    assign empty = storage_empty && !out_valid;
+
+endmodule
