@@ -392,7 +392,9 @@ on by one (modulo 1024) at the end of each turn.
    ``pair_head_seq`` are registered outputs.
 2. The top sends a one-cycle pulse on ``pair_turn`` to the partition whose
    reported head equals the expected number, when no turn is held and the release
-   queue has a free entry. It reserves that entry.
+   queue has a free entry. It reserves that entry. While a turn runs, the top
+   already compares the reported heads with the next number, so the next pulse
+   can go out on the edge that ends the current turn.
 3. The partition sets its turn flag on the pulse, and issues pairs of its head
    meshlet only while the flag is set and its registered copy of ``pair_stop`` is
    low. It clears the flag when it issues the meshlet's last pair. After that it
@@ -406,8 +408,14 @@ on by one (modulo 1024) at the end of each turn.
 Only the turn holder drives the spine, so the OR never merges two partitions'
 pairs. A pair that has been issued always reaches the FIFO: nothing after the
 issue point stalls. ``pair_stop`` is asserted while the FIFO's free entries do
-not cover every pair that can still arrive, so the FIFO never overflows. With
-``setup_ready`` held high, ``pair_stop`` never rises.
+not cover every pair that can still arrive, so the FIFO never overflows. The
+FIFO holds eight beats, the output register included. ``pair_stop`` is
+registered at the top and again in the partition, and a pair reaches the FIFO
+four edges after its issue, so up to seven pairs can arrive after the FIFO
+state that raised the stop: the top raises ``pair_stop`` while any beat waits
+behind the output register. With ``setup_ready`` held high, ``pair_stop`` never
+rises. Between meshlets the setup link is idle for five cycles at least (the
+turn gap).
 
 Control ring
 ------------
@@ -553,10 +561,13 @@ reset synchronously or not at all. Each domain's reset acts alone.
      - effect
    * - ``rst_core_n``
      - Discards every meshlet, pair and release in flight and empties every queue,
-       table and FIFO. The expected sequence number returns to 0. ``ms_credit``,
-       ``setup_valid``, ``disp_valid`` and ``pair_*`` outputs are low from the
-       first edge that sees the reset until after it ends; ``ms_valid`` is ignored
-       during the reset. After it, credits are returned as above, and the first
+       table and FIFO. The expected sequence number returns to 0, and the
+       core-side counts (``RELEASES``, ``MESHLETS``) and sticky flags clear.
+       ``ms_credit``, ``setup_valid``, ``disp_valid`` and ``pair_*`` outputs
+       are low from the fifth ``clk_core`` edge after ``rst_core_n`` falls (two
+       synchronizer and two distribution stages, plus one cycle of synchronizer
+       uncertainty) until the reset has left every partition; ``ms_valid`` is
+       ignored during the reset. After it, credits are returned as above, and the first
        meshlet waits for the view enable. The engine's cores and dispatcher take
        the same reset: the link senders' credit counts go to zero and the
        dispatcher's sequence counter restarts at 0. Ring registers keep their
@@ -565,8 +576,10 @@ reset synchronously or not at all. Each domain's reset acts alone.
      - Returns the ring registers to their reset values and drops any frame in
        flight. ``ring_out`` is 8'h00 during the reset. Triangles keep flowing.
        The outside ring master keeps ``ring_in`` at 8'h00 during the reset and
-       may start a frame at edge R+4 of ``clk_ring`` or later, where R is the
-       first ``clk_ring`` edge at which ``rst_ring_n`` is high.
+       may start a frame at edge R+5 of ``clk_ring`` or later, where R is the
+       first ``clk_ring`` edge at which ``rst_ring_n`` is high (two
+       synchronizer stages, one cycle of synchronizer uncertainty and two
+       distribution stages).
 
 Requests that meet
 ------------------
