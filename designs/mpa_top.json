@@ -1,25 +1,80 @@
 {
   "top": "mpa_top",
-  "files": ["rtl/common/*.v", "rtl/part/*.v", "rtl/top/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/part/*.v",
+    "rtl/top/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "clk_ring", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mpa_tb",
-    "files": ["tb/mpa_tb.sv"],
+    "files": [
+      "tb/mpa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/opt64.mem", "tests/cases/tile8.mem", "tests/cases/tile16.mem"],
-    "plusargs": ["+test=smoke"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=cull",
+      "+test=conflicts",
+      "+test=handover",
+      "+test=latency",
+      "+test=boundary",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=limits"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mpa_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "mpa_part"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "mpa_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mpa_top/config.mk", "sdc": ["constraints/mpa_top.sdc"]},
-  "goal": {"figure": "bench_triangles_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mpa_top/config.mk",
+    "sdc": [
+      "constraints/mpa_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_triangles_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
