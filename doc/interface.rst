@@ -238,7 +238,8 @@ may have gaps between them. Bits 143 to 128 of a beat are sideband:
 
 Header payload: bits 9:0 the sequence number, bits 24:16 the vertex count
 (1 to 256) and bits 40:32 the primitive count (1 to 256). Other bits are
-reserved. A position beat carries one position as four FP32 words (x in 31:0,
+reserved. A count outside 1 to 256 is taken modulo 256, with 0 meaning 256, and
+sets ``STATUS.format_error``. A position beat carries one position as four FP32 words (x in 31:0,
 y, z, w in 127:96); the assembler treats it as 128 opaque bits. A primitive
 beat j carries records 4j to 4j+3, record 4j+r in bits 32r+31 to 32r:
 
@@ -319,7 +320,9 @@ released to the dispatcher.
 
 A triangle is dropped when its cull bit is set, when its view mask AND the
 partition's view enable is zero, or when one of its indices is not below the
-meshlet's vertex count (which also sets ``STATUS.index_error``).
+meshlet's vertex count. Any record that is not padding and has such an index
+sets ``STATUS.index_error``, whether or not it is also culled for another
+reason.
 
 Pairing
 ~~~~~~~
@@ -330,8 +333,10 @@ over from the previous quad is paired with the first survivor of the next quad.
 The rest of a quad pair up in order, and an odd one left over waits for the next
 quad. If the next quad of the meshlet has no survivor, or the quad was the
 meshlet's last, the waiting survivor leaves alone. A pair carries the last flag
-when it is formed from the meshlet's last quad and no survivor follows it.
-Otherwise the meshlet ends with an empty pair that carries the flag.
+when it is formed while the meshlet's last quad is processed and no survivor
+follows it; this includes a waiting survivor that leaves alone because the last
+quad has none. Otherwise the meshlet ends with an empty pair that carries the
+flag.
 
 For example, with survivors at records 0, 1, 2, 5 and 9 of a 12-record meshlet
 (quads 0-3, 4-7 and 8-11), the beats are (0,1), (2,5), (9, last).
@@ -347,7 +352,13 @@ different rows of one bank, each surviving triangle of quad q is on
 ``setup_data`` by cycle C + 12 + q, as long as the meshlet has at most two
 survivors in every quad. This follows from the read path: quad q is read by
 cycle C + 3 + q, and a triangle is on ``setup_data`` at most nine cycles after
-its record is read.
+the read of the quad that completes its pair.
+
+Positions are stored in arrival order: vertex i of a meshlet sits at store
+address (b + i) mod 512, where b is the total vertex count of the partition's
+earlier meshlets since the last core reset. Address a is in row a[8:3] of bank
+a[2:0] XOR a[5:3] XOR a[8:6], and two slots conflict when they need different
+rows of one bank.
 
 Dispatcher link
 ---------------
@@ -460,7 +471,8 @@ A frame is three consecutive bytes:
 A node that is not inside a frame takes a byte with bit 7 set as a command byte.
 If its done bit is clear and its hop count is zero, the node serves the frame and
 sets done; if done is clear and the hop count is not zero, the node passes the
-frame on with the hop count less one. A frame with done set passes unchanged. For
+frame on with the hop count less one. A frame with done set passes unchanged,
+and reserved bits of a frame pass every node unchanged. For
 a read, the serving node replaces the data byte with the register's value; for a
 write, it writes the data byte into the register and passes it unchanged. The top
 node has hop count 0, and the partitions follow in ring order: ``u_part0`` 1,
@@ -564,9 +576,10 @@ reset synchronously or not at all. Each domain's reset acts alone.
        table and FIFO. The expected sequence number returns to 0, and the
        core-side counts (``RELEASES``, ``MESHLETS``) and sticky flags clear.
        ``ms_credit``, ``setup_valid``, ``disp_valid`` and ``pair_*`` outputs
-       are low from the fifth ``clk_core`` edge after ``rst_core_n`` falls (two
-       synchronizer and two distribution stages, plus one cycle of synchronizer
-       uncertainty) until the reset has left every partition; ``ms_valid`` is
+       are low as sampled from the sixth ``clk_core`` edge after ``rst_core_n``
+       falls (two synchronizer and two distribution stages, the output
+       register, and one cycle of synchronizer uncertainty) until the reset has
+       left every partition; ``ms_valid`` is
        ignored during the reset. After it, credits are returned as above, and the first
        meshlet waits for the view enable. The engine's cores and dispatcher take
        the same reset: the link senders' credit counts go to zero and the
@@ -574,7 +587,9 @@ reset synchronously or not at all. Each domain's reset acts alone.
        values.
    * - ``rst_ring_n``
      - Returns the ring registers to their reset values and drops any frame in
-       flight. ``ring_out`` is 8'h00 during the reset. Triangles keep flowing.
+       flight. ``ring_out`` is 8'h00 as sampled from the sixth ``clk_ring``
+       edge after ``rst_ring_n`` falls until the reset ends, and the core copies
+       of the view enable hold 4'hF by edge R+24. Triangles keep flowing.
        The outside ring master keeps ``ring_in`` at 8'h00 during the reset and
        may start a frame at edge R+5 of ``clk_ring`` or later, where R is the
        first ``clk_ring`` edge at which ``rst_ring_n`` is high (two

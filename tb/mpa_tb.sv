@@ -1509,10 +1509,13 @@ module mpa_tb;
         endfunction
 
         // Position of vertex index of meshlet id: distinct for every vertex of the run
+        // The low word names the vertex; every bit of the position varies.
         static function logic [127:0] position(int unsigned id, int unsigned index);
             logic [31:0] x;
-            x = {id[15:0], 8'h5c, index[7:0]};
-            return {x ^ 32'h3c3c_0f0f, ~x, {x[15:0], x[31:16]}, x};
+            logic [31:0] y;
+            y = hash(id, index);
+            x = {id[15:0], index[7:0], y[7:0]};
+            return {hash(y, 3), hash(y, 2), hash(y, 1), x};
         endfunction
 
         static function int beats_of(int unsigned id);
@@ -1808,8 +1811,8 @@ module mpa_tb;
             if (value == '0) begin
                 return "0";
             end
-            if (value == position(32'(x[31:16]), 32'(x[7:0]))) begin
-                return $sformatf("m%0d.v%0d", x[31:16], x[7:0]);
+            if (value == position(32'(x[31:16]), 32'(x[15:8]))) begin
+                return $sformatf("m%0d.v%0d", x[31:16], x[15:8]);
             end
             return $sformatf("?%h", value);
         endfunction
