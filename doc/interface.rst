@@ -274,8 +274,12 @@ Let R be the first edge of ``clk_core`` at which ``rst_core_n`` is high. Every
 partition then returns its eight credits on ``ms_credit`` in eight consecutive
 cycles, the first of them in cycle R+16 or R+17 (the synchronizer may take one
 more cycle). A core's link sender must be out of reset, with its credit count at
-zero, by edge R+15. This is a rule of the link: a sender that leaves reset later
-loses credits.
+zero, by edge R+15, and counts no credit before edge R+6. These are rules of the
+link: a sender that leaves reset later loses credits, and for five edges after
+``rst_core_n`` falls the outputs can still show transfers from before the reset,
+which a reset shorter than five cycles brings close to R. The setup unit and the
+dispatcher, which take the same reset, likewise ignore ``setup_valid`` and
+``disp_valid`` until edge R+6.
 
 Setup link
 ----------

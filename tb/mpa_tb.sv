@@ -138,6 +138,8 @@ module mpa_tb;
 
     pair_t       expect_pairs[$];
     int unsigned expect_releases[$];
+    pair_t       stale_pairs[$];
+    int unsigned stale_releases[$];
 
     // Vertex store model for the conflict figures: contiguous allocation from 0
     bit     model_enable = 1'b0;
@@ -151,6 +153,7 @@ module mpa_tb;
 
     // Core-domain models: link senders, sinks, scoreboard
     int          core_low = 0;
+    longint      core_fall_cycle = 0;
     int          core_since = -1;
     bit          core_started = 1'b0;
     int          core_resets = 0;
@@ -162,6 +165,7 @@ module mpa_tb;
     int unsigned sender_id [P];
     int          sender_beat [P];
     int          sender_first_send [P];
+    int          store_base [P];
     int unsigned send_queue [P][$];
     int          gap_percent = 0;
     bit          idle_junk = 1'b0;
@@ -170,6 +174,7 @@ module mpa_tb;
     int          setup_percent = 100;
     int          setup_on = 1;
     int          setup_off = 0;
+    longint      setup_hold_from = -1;
     int          disp_mode = 0;
     int          disp_percent = 100;
     int          disp_on = 1;
@@ -186,6 +191,8 @@ module mpa_tb;
     int unsigned releases_total = 0;
     longint      triangles = 0;
     longint      pairs_seen = 0;
+    int          early_beats = 0;
+    int          early_credits = 0;
     longint      first_triangle = -1;
     longint      last_triangle = -1;
     real         first_triangle_ns = 0.0;
@@ -202,6 +209,10 @@ module mpa_tb;
     int          smallest_gap = 1000;
     int unsigned dispatch_seq = 0;
     int unsigned dispatch_order = 0;
+    logic [767:0] position_high = '0;
+    logic [767:0] position_low = '0;
+    longint      mesh_first_out [MESH_MAX];
+    longint      mesh_last_out [MESH_MAX];
 
     // Core-side registers as the ring should read them, since the last core reset
     int          part_meshlets [P];
@@ -214,6 +225,7 @@ module mpa_tb;
         logic [P-1:0] valid_next;
         logic [144*P-1:0] data_next;
         bit in_reset;
+        bit early;
         int unsigned id;
         if (!failed) begin
             cycle = cycle + 1;
@@ -224,13 +236,27 @@ module mpa_tb;
             if (in_reset) begin
                 core_low++;
                 core_since = -1;
+                if (core_low == 1) begin
+                    core_fall_cycle = cycle;
+                end
             end else if (core_low > 0) begin
                 core_low = 0;
                 core_since = 0;
                 core_started = 1'b1;
+                stale_pairs = expect_pairs;
+                stale_releases = expect_releases;
                 Bench::core_reset_ended();
             end else if (core_since >= 0 && core_since < 1000000) begin
                 core_since++;
+            end
+
+            // Outputs of the first five edges after rst_core_n falls still belong to the
+            // traffic before the reset. After a reset of fewer than five cycles some of
+            // those edges come at or after R, where the link sender ignores credits.
+            early = !in_reset && cycle - core_fall_cycle < 5;
+            if (early) begin
+                early_credits += $countones(credit);
+                credit = '0;
             end
 
             // Outputs go low at the fifth edge after rst_core_n falls, so they are
@@ -249,9 +275,19 @@ module mpa_tb;
             if (!in_reset && core_since >= 0 && core_since <= 30) begin
                 Bench::check_credit_window(credit);
             end
+            if (!in_reset && !early && core_since >= 0 && core_since < 16) begin
+                if (setup_valid) begin
+                    Bench::fail($sformatf("setup_valid high in cycle R+%0d after a core reset, cycle %0d", core_since, cycle));
+                end
+                if (disp_valid) begin
+                    Bench::fail($sformatf("disp_valid high in cycle R+%0d after a core reset, cycle %0d", core_since, cycle));
+                end
+            end
 
             // setup and dispatcher links
-            if (core_started && (!in_reset || core_low <= 5)) begin
+            if (early) begin
+                Bench::check_early();
+            end else if (core_started && (!in_reset || core_low <= 5)) begin
                 if (stable_armed && !in_reset) begin
                     if (setup_last_valid && !setup_last_ready && (!setup_valid || setup_data != setup_last_data)) begin
                         $display("  before %s", Bench::describe_beat(setup_last_data));
@@ -273,7 +309,7 @@ module mpa_tb;
             end else if (expect_pairs.size() == 0) begin
                 gap_armed = 1'b1;
             end
-            stable_armed = core_started && !in_reset;
+            stable_armed = core_started && !in_reset && !early;
             setup_last_valid = setup_valid;
             setup_last_ready = setup_ready;
             setup_last_data = setup_data;
@@ -329,8 +365,15 @@ module mpa_tb;
             ms_valid <= valid_next;
             ms_data <= data_next;
 
-            // setup unit and dispatcher
-            setup_ready <= Bench::ready_value(setup_mode, setup_percent, setup_on, setup_off);
+            // setup unit and dispatcher; mode 4 holds ready low from the first valid cycle for setup_off cycles
+            if (setup_mode == 4) begin
+                if (setup_valid && setup_hold_from < 0) begin
+                    setup_hold_from = cycle;
+                end
+                setup_ready <= setup_hold_from >= 0 && cycle + 1 - setup_hold_from >= longint'(setup_off);
+            end else begin
+                setup_ready <= Bench::ready_value(setup_mode, setup_percent, setup_on, setup_off);
+            end
             disp_ready <= Bench::ready_value(disp_mode, disp_percent, disp_on, disp_off);
 
             // watchdogs
@@ -756,6 +799,7 @@ module mpa_tb;
 
     task automatic run_workload;
         real per_clock;
+        logic [767:0] toggled;
         run_cases("opt64", per_clock);
         $display("FIGURE triangles_per_clock %0.3f", per_clock);
         $display("FIGURE steady_start_ns %0.1f", first_triangle_ns);
@@ -764,12 +808,28 @@ module mpa_tb;
             $display("workload: %0.3f triangles per clock is below the goal of 1.5", per_clock);
         end
         wait_quiet(100);
+
+        // every bit of the six position fields seen high and low in valid triangles
+        toggled = position_high & position_low;
+        $display("workload: %0d of 768 position bits toggled", $countones(toggled));
+        for (int b = 0; b < 768 && !failed; b++) begin
+            if (!toggled[b]) begin
+                Bench::fail($sformatf("workload: bit %0d of position field %0d (setup_data bit %0d) never %s",
+                                      b % 128, b / 128, b, position_high[b] ? "low" : "high"));
+            end
+        end
     endtask
 
     task automatic run_cull;
         logic [7:0] enables [P];
         logic [7:0] status [P];
         logic [7:0] later [P];
+        logic [7:0] older [P];
+        logic [7:0] newer [P];
+        int stalled [P];
+        int differ;
+        string text;
+        logic [31:0] word;
         int id;
         junk_mode = 1'b1;
         idle_junk = 1'b1;
@@ -827,6 +887,56 @@ module mpa_tb;
         wait_stream();
         Bench::stream_random(40, 0, 1, 1, 32, 1, 40, 10, 0, 2);
         wait_quiet(100);
+
+        // Enables changed while every partition is stopped in the middle of a
+        // 256-record meshlet: the setup unit holds ready low, so the output FIFO
+        // fills, pair_stop rises and every pair queue fills a few quads in. The
+        // rest of these meshlets must keep the old enable, and the meshlets sent
+        // after the change must take the new one. Record masks are random, so
+        // the two enables keep different records and give different mask fields.
+        older = '{8'h03, 8'h05, 8'h06, 8'h09, 8'h0a, 8'h0c, 8'h07, 8'h0e};
+        newer = '{8'h0c, 8'h0a, 8'h09, 8'h06, 8'h05, 8'h00, 8'h08, 8'h01};
+        for (int k = 0; k < P; k++) begin
+            Bench::write_view_enable(k, older[k]);
+        end
+        settle_view_enables();
+        setup_mode = 1;
+        for (int k = 0; k < P; k++) begin
+            stalled[k] = Bench::masked_meshlet(k, 16, 256);
+            Bench::dispatch(stalled[k]);
+        end
+        while (!Bench::senders_idle() && !failed) begin
+            step(1);
+        end
+
+        // every meshlet is complete and next in its table, so its first quad has been read
+        step(64);
+        if (!setup_valid) begin
+            Bench::fail("cull: no beat waiting while setup_ready is held low");
+        end
+        for (int k = 0; k < P; k++) begin
+            Bench::write_view_enable(k, newer[k]);
+        end
+        settle_view_enables();
+        for (int k = 0; k < P; k++) begin
+            id = Bench::masked_meshlet(k, 16, 64);
+            Bench::dispatch(id);
+        end
+        step(20);
+        setup_mode = 0;
+        wait_quiet(100);
+        text = "";
+        for (int k = 0; k < P; k++) begin
+            differ = 0;
+            for (int r = 0; r < 256; r++) begin
+                word = Bench::record_word(stalled[k], r);
+                if ((word[28:25] & older[k][3:0]) != (word[28:25] & newer[k][3:0])) begin
+                    differ++;
+                end
+            end
+            text = {text, $sformatf(" %0d", differ)};
+        end
+        $display("cull: enable changed under stalled 256-record meshlets; records that the two enables treat differently, by partition:%s", text);
     endtask
 
     task automatic run_conflicts;
@@ -861,6 +971,9 @@ module mpa_tb;
 
     task automatic run_handover;
         int id;
+        int first;
+        int second;
+        int gaps [3];
         int sizes [7];
         sizes = '{2, 4, 6, 8, 10, 14, 22};
 
@@ -882,6 +995,32 @@ module mpa_tb;
             Bench::dispatch(id);
         end
         wait_drain(50000);
+
+        // Turn gap in one partition after a one-pair meshlet, with the next meshlet
+        // received before that turn (a long meshlet on core 1 holds the order) and
+        // after it, then with the next meshlet in another partition
+        for (int variant = 0; variant < 3 && !failed; variant++) begin
+            if (variant == 0) begin
+                id = Bench::new_meshlet(1, 200, 1);
+                Bench::keep_record(id, 0, 197, 198, 199);
+                Bench::dispatch(id);
+            end
+            first = Bench::shaped_meshlet(0, 3, 2, 256'b11);
+            Bench::dispatch(first);
+            if (variant == 1) begin
+                second = Bench::shaped_meshlet(0, 48, 8, 256'hff);
+            end else begin
+                second = Bench::shaped_meshlet(variant == 2 ? 2 : 0, 3, 4, 256'hf);
+            end
+            Bench::dispatch(second);
+            wait_drain(5000);
+            gaps[variant] = int'(mesh_first_out[second] - mesh_last_out[first]) - 1;
+            if (gaps[variant] < 5) begin
+                Bench::fail($sformatf("turn gap of %0d idle cycles after %s", gaps[variant], Bench::describe_meshlet(first)));
+            end
+        end
+        $display("handover: turn gap after a one-pair meshlet, next in the same partition received before the turn %0d, after it %0d, next in another partition %0d idle cycles",
+                 gaps[0], gaps[1], gaps[2]);
 
         // again with a setup unit that stalls
         setup_mode = 2;
@@ -994,6 +1133,35 @@ module mpa_tb;
             end
         end
 
+        // Reuse from the pair just before, across cycles in which the pair register is
+        // idle: (5,6,7),(8,9,10), then (1,2,3) alone, an empty quad, and (8,9,3),(0,12,2).
+        // Vertices 2 and 3 come from the lone triangle. Vertices 8 and 9 must be read
+        // again, since only the previous pair counts, and so must vertex 0, since the
+        // lone pair's second triangle is invalid. Every partition gets one,
+        // so all but the turn holder wait with their pairs queued, once with the setup
+        // unit always ready and once with it stalling.
+        for (int round = 0; round < 2 && !failed; round++) begin
+            setup_mode = (round == 0) ? 0 : 3;
+            setup_on = 2;
+            setup_off = 3;
+            for (int k = 0; k < P; k++) begin
+                id = Bench::new_meshlet(k, 16, 16);
+                Bench::keep_record(id, 0, 5, 6, 7);
+                Bench::keep_record(id, 1, 8, 9, 10);
+                Bench::keep_record(id, 2, 1, 2, 3);
+                for (int r = 3; r < 12; r++) begin
+                    Bench::drop_record(id, r, Bench::random_index(16), Bench::random_index(16), Bench::random_index(16));
+                end
+                Bench::keep_record(id, 12, 8, 9, 3);
+                Bench::keep_record(id, 13, 0, 12, 2);
+                Bench::drop_record(id, 14, 0, 1, 2);
+                Bench::drop_record(id, 15, 8, 9, 10);
+                Bench::dispatch(id);
+            end
+            wait_drain(20000);
+        end
+        setup_mode = 0;
+
         // a partition whose positions wrap around the store
         for (int m = 0; m < 6 && !failed; m++) begin
             id = Bench::random_meshlet(3, 200, 16, 10, 0);
@@ -1007,6 +1175,41 @@ module mpa_tb;
     task automatic run_backpressure;
         int id;
         int core;
+        int next;
+
+        // The stop threshold: one meshlet of identical conflict-free triangles, so a
+        // pair is ready every cycle, into an idle engine whose setup unit holds ready
+        // low from the first valid cycle for 20 cycles. The FIFO fills completely.
+        setup_hold_from = -1;
+        setup_off = 20;
+        setup_mode = 4;
+        id = Bench::new_meshlet(0, 3, 40);
+        for (int r = 0; r < 40; r++) begin
+            Bench::keep_record(id, r, 0, 1, 2);
+        end
+        Bench::dispatch(id);
+        wait_drain(5000);
+        $display("backpressure: 20 pairs of (0,1,2) with setup_ready low from cycle %0d for 20 cycles, transferred from cycle %0d to %0d",
+                 setup_hold_from, mesh_first_out[id], mesh_last_out[id]);
+        setup_mode = 0;
+        wait_quiet(20);
+
+        // A turn that ends with pair_stop high: three pairs with one bubble, ready low
+        // from the first valid cycle, and the next meshlet in the same partition, then
+        // in another one.
+        for (int other = 0; other < 2 && !failed; other++) begin
+            setup_hold_from = -1;
+            setup_mode = 4;
+            id = Bench::three_pair_meshlet(0);
+            Bench::dispatch(id);
+            next = Bench::shaped_meshlet(other, 16, 12, 256'hfff);
+            Bench::dispatch(next);
+            wait_drain(5000);
+            $display("backpressure: three pairs then a meshlet in partition %0d, setup_ready low from cycle %0d, the turn ends at cycle %0d, the next begins at cycle %0d",
+                     other, setup_hold_from, mesh_last_out[id], mesh_first_out[next]);
+            setup_mode = 0;
+            wait_quiet(20);
+        end
 
         // random stalls on both links
         setup_mode = 2;
@@ -1159,6 +1362,69 @@ module mpa_tb;
         Bench::stream_random(40, 0, 3, 1, 64, 1, 64, 10, 0, 2);
         wait_quiet(100);
         $display("core_reset: first credits in cycle R+%0d to R+%0d", credit_first[0], credit_first[P-1]);
+
+        // A core reset of four cycles, shorter than one ring period, in mid-traffic.
+        // A new enable is written during the traffic and served just before the
+        // reset, so the core side may or may not hold it yet: the first meshlets
+        // after the reset must use it, not the old or the default value. Their
+        // masks are random, while the traffic before the reset avoids the bits
+        // that the two enables treat differently.
+        enables = '{8'h06, 8'h0c, 8'h09, 8'h03, 8'h0a, 8'h05, 8'h0e, 8'h0d};
+        for (int k = 0; k < P; k++) begin
+            Bench::write_view_enable(k, enables[k]);
+        end
+        settle_view_enables();
+        during = '{8'h03, 8'h09, 8'h0c, 8'h06, 8'h05, 8'h0a, 8'h0b, 8'h07};
+        for (int k = 0; k < P; k++) begin
+            view_other[k] = during[k][3:0];
+        end
+        setup_mode = 2;
+        setup_percent = 70;
+        disp_mode = 2;
+        disp_percent = 80;
+        Bench::stream_random(64, 0, 1, 1, 64, 1, 64, 10, 0, -1);
+        wait_stream();
+        step(200);
+        for (int k = 0; k < P; k++) begin
+            Bench::write_view_enable(k, during[k]);
+        end
+        ring_sync();
+        early_beats = 0;
+        early_credits = 0;
+        sender_leave = '{1, 15, 4, 9, 2, 13, 7, 1};
+        @(posedge clk_core);
+        #0.29;
+        rst_core_n = 1'b0;
+        #(4.0 * period_ns);
+        rst_core_n = 1'b1;
+        view_writes.delete();
+        for (int k = 0; k < P; k++) begin
+            view_model[k] = view_other[k];
+        end
+        while (core_since < 0 && !failed) begin
+            step(1);
+        end
+        if (expect_pairs.size() != 0 || stale_pairs.size() == 0) begin
+            Bench::fail("core_reset: the four-cycle reset did not come in mid-traffic");
+        end
+        for (int k = 0; k < P; k++) begin
+            id = Bench::masked_meshlet(k, Bench::pick(3, 16), Bench::pick(8, 32));
+            Bench::dispatch(id);
+        end
+        Bench::stream_random(32, 0, 1, 1, 64, 1, 64, 10, 0, 2);
+        wait_drain(60000);
+        setup_mode = 0;
+        disp_mode = 0;
+        wait_quiet(100);
+        for (int k = 0; k < P; k++) begin
+            Bench::ring_read(Bench::hop_of(k), 0, during[k], 8'hff);
+        end
+        for (int k = 0; k < P; k++) begin
+            status[k] = 8'h04;
+        end
+        check_status_all(status);
+        $display("core_reset: four-cycle reset discarding %0d pairs; in the edges after R that belong to the traffic before it, %0d credits (ignored) and %0d beats and releases taken; first credits in cycle R+%0d to R+%0d",
+                 stale_pairs.size(), early_credits, early_beats, credit_first[0], credit_first[P-1]);
     endtask
 
     task automatic run_ring_reset;
@@ -1416,6 +1682,7 @@ module mpa_tb;
             credit_first[k] = -1;
             credit_run[k] = 0;
             model_base[k] = 0;
+            store_base[k] = 0;
             part_meshlets[k] = 0;
             part_format_error[k] = 1'b0;
             part_index_error[k] = 1'b0;
@@ -1508,13 +1775,30 @@ module mpa_tb;
             return value;
         endfunction
 
-        // Position of vertex index of meshlet id: distinct for every vertex of the run
-        // The low word names the vertex; every bit of the position varies.
+        // An invertible mix, so that the low word of a position still names its vertex
+        static function logic [31:0] scramble(logic [31:0] value);
+            logic [31:0] mixed;
+            mixed = value * 32'h9e37_79b1;
+            return mixed ^ (mixed >> 16);
+        endfunction
+
+        static function logic [31:0] unscramble(logic [31:0] value);
+            logic [31:0] inverse;
+            inverse = 32'h9e37_79b1;
+            for (int i = 0; i < 5; i++) begin
+                inverse = inverse * (32'd2 - 32'h9e37_79b1 * inverse);
+            end
+            return (value ^ (value >> 16)) * inverse;
+        endfunction
+
+        // Position of vertex index of meshlet id: distinct for every vertex of the run.
+        // Every bit is mixed, because the meshlet number and the index have high bits
+        // that a run never sets.
         static function logic [127:0] position(int unsigned id, int unsigned index);
             logic [31:0] x;
             logic [31:0] y;
             y = hash(id, index);
-            x = {id[15:0], index[7:0], y[7:0]};
+            x = scramble({id[15:0], index[7:0], y[7:0]});
             return {hash(y, 3), hash(y, 2), hash(y, 1), x};
         endfunction
 
@@ -1807,7 +2091,7 @@ module mpa_tb;
 
         static function string describe_position(logic [127:0] value);
             logic [31:0] x;
-            x = value[31:0];
+            x = unscramble(value[31:0]);
             if (value == '0) begin
                 return "0";
             end
@@ -1854,6 +2138,7 @@ module mpa_tb;
                 credit_first[k] = -1;
                 credit_run[k] = 0;
                 sender_first_send[k] = -1;
+                store_base[k] = 0;
                 part_meshlets[k] = 0;
                 part_format_error[k] = 1'b0;
                 part_index_error[k] = 1'b0;
@@ -1968,6 +2253,18 @@ module mpa_tb;
                 void'(expect_pairs.pop_front());
             end
             pairs_seen++;
+            if (setup_data[768]) begin
+                position_high[383:0] = position_high[383:0] | setup_data[383:0];
+                position_low[383:0] = position_low[383:0] | ~setup_data[383:0];
+            end
+            if (setup_data[769]) begin
+                position_high[767:384] = position_high[767:384] | setup_data[767:384];
+                position_low[767:384] = position_low[767:384] | ~setup_data[767:384];
+            end
+            if (mesh_first_out[id] < 0) begin
+                mesh_first_out[id] = cycle;
+            end
+            mesh_last_out[id] = cycle;
             if (gap_armed && gap_previous >= 0 && gap_previous != int'(head.id)) begin
                 if (int'(cycle - gap_previous_cycle) - 1 < smallest_gap) begin
                     smallest_gap = int'(cycle - gap_previous_cycle) - 1;
@@ -1989,6 +2286,47 @@ module mpa_tb;
                 last_triangle_ns = $realtime;
             end
             last_progress = cycle;
+        endfunction
+
+        // Beats and releases taken after R but within five edges of the fall of rst_core_n
+        static function void check_early();
+            pair_t head;
+            logic [831:0] expected;
+            int unsigned id;
+            if (setup_valid && setup_ready) begin
+                if (stale_pairs.size() == 0) begin
+                    $display("  seen     %s", describe_beat(setup_data));
+                    fail($sformatf("extra setup beat at cycle %0d, edge %0d after rst_core_n fell", cycle, cycle - core_fall_cycle + 1));
+                    return;
+                end
+                head = stale_pairs[0];
+                expected = pair_beat(head, head.last && !(head.either && !setup_data[804]));
+                if (setup_data != expected) begin
+                    setup_mismatch(head, expected);
+                    return;
+                end
+                if (head.either && !setup_data[804]) begin
+                    head.valid0 = 1'b0;
+                    head.record0 = 8'h00;
+                    head.either = 1'b0;
+                    stale_pairs[0] = head;
+                end else begin
+                    void'(stale_pairs.pop_front());
+                end
+                early_beats++;
+            end
+            if (disp_valid && disp_ready) begin
+                if (stale_releases.size() == 0) begin
+                    fail($sformatf("extra release %h at cycle %0d, edge %0d after rst_core_n fell", disp_data, cycle, cycle - core_fall_cycle + 1));
+                    return;
+                end
+                id = stale_releases.pop_front();
+                if (disp_data != {3'b000, mesh_core[id][2:0], mesh_seq[id][9:0]}) begin
+                    fail($sformatf("wrong release %h at cycle %0d, edge %0d after rst_core_n fell, expected %s", disp_data, cycle,
+                                   cycle - core_fall_cycle + 1, describe_meshlet(id)));
+                end
+                early_beats++;
+            end
         endfunction
 
         static function void check_disp();
@@ -2151,6 +2489,8 @@ module mpa_tb;
             mesh_junk[id] = junk_mode;
             mesh_timed[id] = 1'b0;
             mesh_last_beat[id] = -1;
+            mesh_first_out[id] = -1;
+            mesh_last_out[id] = -1;
             return id;
         endfunction
 
@@ -2243,6 +2583,16 @@ module mpa_tb;
             return id;
         endfunction
 
+        // Random indices and masks, no cull bit: what survives depends on the enable alone
+        static function int masked_meshlet(int core, int vcount, int pcount);
+            int id;
+            id = new_meshlet(core, vcount, pcount);
+            for (int r = 0; r < pcount; r++) begin
+                set_record(id, r, random_index(vcount), random_index(vcount), random_index(vcount), 1'b0, 4'(program_random()));
+            end
+            return id;
+        endfunction
+
         // Records kept or dropped by a bit pattern
         static function int shaped_meshlet(int core, int vcount, int pcount, logic [255:0] keep);
             int id;
@@ -2267,6 +2617,7 @@ module mpa_tb;
             mesh_order[id] = dispatch_order;
             dispatch_order++;
             mesh_enable[id] = view_model[core];
+            store_base[core] = (store_base[core] + int'(mesh_vcount[id])) % 512;
             expect_meshlet(id);
 
             // status flags; a culled record with an index beyond the count may or may not set index_error
@@ -2331,6 +2682,57 @@ module mpa_tb;
             end
             keep_record(id, pcount - 2, 8 * rows[0] + (rows[0] ^ bank), 8 * rows[1] + (rows[1] ^ bank), 8 * rows[2] + (rows[2] ^ bank));
             keep_record(id, pcount - 1, 8 * rows[3] + (rows[3] ^ bank), 8 * rows[4] + (rows[4] ^ bank), 8 * rows[5] + (rows[5] ^ bank));
+            return id;
+        endfunction
+
+        static function int bank_of(int address);
+            return (address & 7) ^ ((address >> 3) & 7) ^ ((address >> 6) & 7);
+        endfunction
+
+        // Three pairs of unshared vertices, one row of a bank each, except that the
+        // second pair's slot 3 needs another row of slot 0's bank: the second pair
+        // takes two arbitration cycles, so the third issues after one bubble.
+        static function int three_pair_meshlet(int core);
+            int id;
+            int base;
+            int address;
+            int index [6];
+            bit used [48];
+            bit ok;
+            int found;
+            id = new_meshlet(core, 48, 6);
+            base = store_base[core];
+            for (int v = 0; v < 48; v++) begin
+                used[v] = 1'b0;
+            end
+            for (int pair = 0; pair < 3; pair++) begin
+                for (int slot = 0; slot < 6; slot++) begin
+                    found = -1;
+                    for (int v = 0; v < 48 && found < 0; v++) begin
+                        address = (base + v) % 512;
+                        ok = !used[v];
+                        for (int other = 0; other < slot; other++) begin
+                            if (bank_of((base + index[other]) % 512) == bank_of(address)) begin
+                                ok = 1'b0;
+                            end
+                        end
+                        if (pair == 1 && slot == 3) begin
+                            ok = !used[v] && bank_of((base + index[0]) % 512) == bank_of(address);
+                        end
+                        if (ok) begin
+                            found = v;
+                        end
+                    end
+                    if (found < 0) begin
+                        fail("bench: no vertex fits the three-pair meshlet");
+                        return id;
+                    end
+                    index[slot] = found;
+                    used[found] = 1'b1;
+                end
+                keep_record(id, 2 * pair, index[0], index[1], index[2]);
+                keep_record(id, 2 * pair + 1, index[3], index[4], index[5]);
+            end
             return id;
         endfunction
 
