@@ -70,14 +70,15 @@ module mpa_pair_out (
     end
 
     // Output gating. The slot registers keep the pair for the next pair's
-    // reuse, so the output is gated rather than the registers cleared. Each
-    // 64-bit half of a slot has its own copy of the send flag, so a copy
-    // drives about 64 gates and pair_data keeps to its output budget. The
-    // keep attribute stops synthesis merging the copies.
-    wire [11:0] send_copy;
+    // reuse, so the output is gated rather than the registers cleared. The
+    // send flag has one copy for each triangle and 8-bit range of its three
+    // slots, so a copy drives 24 gates whose pins sit side by side on the
+    // spine edge and pair_data keeps to its output budget. The keep attribute
+    // stops synthesis merging the copies.
+    wire [31:0] send_copy;
 
     generate
-        for (j = 0; j < 12; j = j + 1) begin : g_gate
+        for (j = 0; j < 32; j = j + 1) begin : g_gate
             reg copy;
 
             (* keep *)
@@ -85,21 +86,30 @@ module mpa_pair_out (
                 if (!rst_core_n) begin
                     copy <= 1'b0;
                 end else begin
-                    copy <= cross_done & cross_sideband[j/6];
+                    copy <= cross_done & cross_sideband[j/16];
                 end
             end
 
             assign send_copy[j] = copy;
-            assign pair_data[64*j +: 64] = slot_data[64*j +: 64] & {64{send_copy[j]}};
+        end
+    endgenerate
+
+    genvar slot;
+    genvar range;
+    generate
+        for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot_out
+            for (range = 0; range < 16; range = range + 1) begin : g_range
+                assign pair_data[128*slot+8*range +: 8] = slot_data[128*slot+8*range +: 8] & {8{send_copy[16*(slot/3)+range]}};
+            end
         end
     endgenerate
 
     assign pair_valid = sending;
-    assign pair_data[769:768] = {send_copy[6], send_copy[0]};
+    assign pair_data[769:768] = {send_copy[16], send_copy[0]};
     assign pair_data[773:770] = sideband[3:0] & {4{send_copy[1]}};
-    assign pair_data[777:774] = sideband[7:4] & {4{send_copy[7]}};
+    assign pair_data[777:774] = sideband[7:4] & {4{send_copy[17]}};
     assign pair_data[785:778] = sideband[15:8] & {8{send_copy[2]}};
-    assign pair_data[793:786] = sideband[23:16] & {8{send_copy[8]}};
+    assign pair_data[793:786] = sideband[23:16] & {8{send_copy[18]}};
     assign pair_data[803:794] = sideband[33:24] & {10{sending}};
     assign pair_data[804] = sideband[34] & sending;
 

@@ -1,0 +1,34 @@
+# Jijiga-PA build: RTL checks, flows of both levels, models and sign-off.
+# Every result goes under build/; runs repeat exactly at a fixed thread count.
+
+SHELL   := /bin/bash
+THREADS ?= 4
+export THREADS
+
+.PHONY: all test bench model model-cycle model-murphi workload signoff clean
+
+all: test
+
+# The CI test command
+test:
+	tests/ci.sh
+
+bench:
+	tests/run_bench.sh
+
+workload:
+	python3 tests/cases/gen_workload.py
+
+model: model-cycle model-murphi
+
+model-cycle:
+	python3 model/mpa_model.py
+
+model-murphi:
+	$(MAKE) -C model/murphi
+
+-include flow/part.mk
+-include flow/top.mk
+
+clean:
+	rm -rf build/mpa_part build/mpa_top build/signoff build/bench

@@ -1,0 +1,65 @@
+# mpa_part: ORFS settings for the partition, by stage
+
+PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_HOOKS := $(PART_ROOT)/flow/scripts
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = mpa_part
+export DESIGN_NICKNAME = mpa_part
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(PART_ROOT)/rtl/part/*.v)) \
+                       $(sort $(wildcard $(PART_ROOT)/rtl/common/*.v))
+export SDC_FILE      = $(PART_ROOT)/constraints/mpa_part.sdc
+
+# ORFS unsets SDC_FILE after synthesis; the hooks read the SDC under this name.
+export PART_SDC      = $(SDC_FILE)
+
+# The register files enter as black boxes from their Liberty and LEF. The
+# kit's Verilog models have other ports, so they are never read.
+PART_MACROS             = fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS  = $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Corners: slow for setup, fast for hold, the macros' typical view in both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so it gives the flops, clock gates and clock buffers.
+# SLVT is kept out of synthesis by part.mk and left to timing repair.
+export ASAP7_USE_VT          = LVT SLVT
+export CORNER                = WC
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_HIERARCHICAL    = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+
+# Floorplan
+# The core is sized from the first synthesis at 52%: 3,600 um2 of cells,
+# 4,307 um2 of macros and about 165 um2 of taps over 123.984 x 125.28 um.
+# Its width is whole sites and the die's a multiple of 0.432 um (sites and
+# M5 tracks together), so copies at the top stay on both grids. The 2.16 um
+# margins at the north and south edges leave room to enter from the pins.
+export DIE_AREA            = 0 0 126.144 129.6
+export CORE_AREA           = 1.08 2.16 125.064 127.44
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export MACRO_PLACEMENT_TCL = $(PART_HOOKS)/part_macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export IO_CONSTRAINTS      = $(PART_HOOKS)/part_pins.tcl
+export PDN_TCL             = $(PART_HOOKS)/part_pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Spare cells for the degenerate triangle ECO go beside these registers.
+export POST_GLOBAL_PLACE_TCL  = $(PART_HOOKS)/part_spares.tcl
+export PART_RECORD_REGISTERS  = u_unpack/record_data*

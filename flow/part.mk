@@ -1,0 +1,48 @@
+# Partition flow through detailed placement. Each target starts from the
+# saved database of the stage before it.
+
+PART_CONFIG  = flow/mpa_part/config.mk
+PART_WORK    = build/mpa_part
+PART_RESULTS = $(PART_WORK)/results/asap7/mpa_part/base
+PART_REPORTS = $(PART_WORK)/reports/asap7/mpa_part/base
+PART_LOGS    = $(PART_WORK)/logs/asap7/mpa_part/base
+
+# The platform's list is given again with DFFHQx4 added, which has no scan
+# twin, and without ICG, so that repair can size the RTL's clock gates.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=4
+
+PART_OPENROAD = openroad -exit -no_init -threads 4
+
+.PHONY: part-synth part-floorplan part-place part-check
+
+# SLVT stays out of synthesis and comes in only through timing repair.
+part-synth:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	$(PART_ORFS) clean_synth
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE) *_ASAP7_75t_SL" synth
+	PART_DB=$(PART_RESULTS)/1_synth.odb \
+	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_synth.txt
+
+part-floorplan:
+	@test -f $(PART_RESULTS)/1_synth.odb || { echo "run part-synth first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-floorplan
+
+part-place:
+	@test -f $(PART_RESULTS)/2_floorplan.odb || { echo "run part-floorplan first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-place
+	PART_DB=$(PART_RESULTS)/3_place.odb \
+	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_place.txt
+	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/part_place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_6_part_place_report run
+	cp $(PART_LOGS)/3_6_part_place_report.log $(PART_REPORTS)/part_place_report.txt
+	PART_DB=$(PART_RESULTS)/3_place.odb PART_IMAGE=$(PART_REPORTS)/part_place.png \
+	  QT_QPA_PLATFORM=offscreen $(PART_OPENROAD) flow/scripts/part_image.tcl
+	$(PART_ORFS) elapsed
+
+# Floorplan rules on the placed database and the flow's settings
+part-check:
+	CHECK_CONFIG=$(PART_CONFIG) CHECK_DB=$(PART_RESULTS)/3_place.odb \
+	  $(PART_OPENROAD) flow/check_floorplan.tcl
