@@ -16,7 +16,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PART_OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: part-synth part-floorplan part-place part-check
+.PHONY: part-synth part-floorplan part-place part-check part-check-cases
 
 # SLVT stays out of synthesis and comes in only through timing repair.
 part-synth:
@@ -46,3 +46,10 @@ part-place:
 part-check:
 	CHECK_CONFIG=$(PART_CONFIG) CHECK_DB=$(PART_RESULTS)/3_place.odb \
 	  $(PART_OPENROAD) flow/check_floorplan.tcl
+
+# The same rules must reject a bad setting: the copy in tests/cases routes to M7.
+part-check-cases:
+	CHECK_CONFIG=tests/cases/mpa_part_config_m7.mk CHECK_DB=$(PART_RESULTS)/3_place.odb \
+	  $(PART_OPENROAD) flow/check_floorplan.tcl > $(PART_REPORTS)/part_check_bad.txt 2>&1; \
+	  status=$$?; cat $(PART_REPORTS)/part_check_bad.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL MAX_ROUTING_LAYER = M7 is above M6' $(PART_REPORTS)/part_check_bad.txt

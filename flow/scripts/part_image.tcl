@@ -18,5 +18,10 @@ foreach net [$block getNets] {
     }
 }
 
+# PART_IMAGE_PIXELS sets the picture's height (700 for the records in runs/)
+set pixels 1400
+if {[info exists ::env(PART_IMAGE_PIXELS)]} {
+    set pixels $::env(PART_IMAGE_PIXELS)
+}
 set height [ord::dbu_to_microns [[$block getBBox] getDY]]
-save_image -resolution [expr {$height / 1400.0}] $::env(PART_IMAGE)
+save_image -resolution [expr {$height / double($pixels)}] $::env(PART_IMAGE)

@@ -71,14 +71,15 @@ module mpa_pair_out (
 
     // Output gating. The slot registers keep the pair for the next pair's
     // reuse, so the output is gated rather than the registers cleared. The
-    // send flag has one copy for each triangle and 8-bit range of its three
-    // slots, so a copy drives 24 gates whose pins sit side by side on the
-    // spine edge and pair_data keeps to its output budget. The keep attribute
+    // send flag has one copy for each triangle and 4-bit range of its three
+    // slots, so a copy drives 12 gates whose pins sit side by side on the
+    // spine edge and needs no buffer, which keeps pair_data to its output
+    // budget. The keep attribute
     // stops synthesis merging the copies.
-    wire [31:0] send_copy;
+    wire [63:0] send_copy;
 
     generate
-        for (j = 0; j < 32; j = j + 1) begin : g_gate
+        for (j = 0; j < 64; j = j + 1) begin : g_gate
             reg copy;
 
             (* keep *)
@@ -86,7 +87,7 @@ module mpa_pair_out (
                 if (!rst_core_n) begin
                     copy <= 1'b0;
                 end else begin
-                    copy <= cross_done & cross_sideband[j/16];
+                    copy <= cross_done & cross_sideband[j/32];
                 end
             end
 
@@ -98,18 +99,18 @@ module mpa_pair_out (
     genvar range;
     generate
         for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot_out
-            for (range = 0; range < 16; range = range + 1) begin : g_range
-                assign pair_data[128*slot+8*range +: 8] = slot_data[128*slot+8*range +: 8] & {8{send_copy[16*(slot/3)+range]}};
+            for (range = 0; range < 32; range = range + 1) begin : g_range
+                assign pair_data[128*slot+4*range +: 4] = slot_data[128*slot+4*range +: 4] & {4{send_copy[32*(slot/3)+range]}};
             end
         end
     endgenerate
 
     assign pair_valid = sending;
-    assign pair_data[769:768] = {send_copy[16], send_copy[0]};
+    assign pair_data[769:768] = {send_copy[32], send_copy[0]};
     assign pair_data[773:770] = sideband[3:0] & {4{send_copy[1]}};
-    assign pair_data[777:774] = sideband[7:4] & {4{send_copy[17]}};
+    assign pair_data[777:774] = sideband[7:4] & {4{send_copy[33]}};
     assign pair_data[785:778] = sideband[15:8] & {8{send_copy[2]}};
-    assign pair_data[793:786] = sideband[23:16] & {8{send_copy[18]}};
+    assign pair_data[793:786] = sideband[23:16] & {8{send_copy[34]}};
     assign pair_data[803:794] = sideband[33:24] & {10{sending}};
     assign pair_data[804] = sideband[34] & sending;
 
