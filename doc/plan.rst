@@ -316,5 +316,80 @@ the first floorplan, and cycle 2 keeps slack for the added gates.
 Status
 ------
 
-This section is filled in from the runs as they land (runs/README.rst gives each
-run).
+The figures below come from the runs recorded in runs/README.rst and from the
+models; each names its source.
+
+Read path as built
+~~~~~~~~~~~~~~~~~~
+
+The RTL splits cycle 2 of the plan in two, using one of the three spare cycles:
+compaction and pairing register the pair in cycle 2, and the store addresses,
+the compares within the pair and against the previous pair, and the pair-queue
+bypass follow in cycle 3. A record read in cycle 1 is on ``setup_data`` after
+edge 7, two cycles inside the limit of nine. The partition reports a meshlet as
+its head two cycles after its last beat is written, the top registers the
+report and registers its ``pair_turn`` pulse, so in an idle engine quad 0 of a
+meshlet is on ``setup_data`` in cycle C + 11 (C being the cycle of the
+meshlet's last link beat), one cycle inside the specification's C + 12. The
+bench's latency run measured a least margin of one cycle.
+
+The turn gap is five idle cycles on the setup link. While a turn runs, the order
+control keeps a registered match of every partition's head report against the
+next sequence number, so the next ``pair_turn`` pulse goes out on the edge that
+writes the last pair into the FIFO.
+
+Output FIFO and ``pair_stop``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds eight beats, the output register included. ``pair_stop`` is
+registered at the top and again in the partition, and a pair reaches the FIFO
+four edges after it is issued, so the FIFO state at edge e - 3 decides the issue
+at edge e, and up to seven pairs can still arrive after the state that raised
+the stop. The top therefore raises ``pair_stop`` as soon as one beat waits
+behind the output register. The turn-pipeline Murphi model shows that this
+threshold is exactly tight: a run with the stop one beat later loses a beat.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - vertex path, model
+     - engine, model (gap 6)
+     - engine, bench
+   * - opt64 (71 meshlets, 87.9 triangles each)
+     - 1.816
+     - 1.600
+     - 1.630
+   * - tile8
+     - 1.849
+     - 1.661
+     - 1.695
+   * - tile16
+     - 2.000
+     - 1.765
+     - 1.806
+
+The model figures come from ``make model-cycle`` and the bench figures from
+``+test=workload`` and ``+test=conflicts`` on the RTL (the bench's turn gap is
+the RTL's five cycles). With plain a[2:0] as the bank, the model gives 1.000 on
+both tile workloads, which is why the XOR fold stays even though it is about 1%
+worse than mod 8 on opt64. Optimizer-ordered 64-vertex meshlets hold about 88
+triangles rather than the plan's 124, so each turn gap costs more than the plan
+assumed; the engine still clears 1.5 with a gap of up to nine cycles.
+
+Sizes and ``PARTITIONS``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the partition gave 26,292 cells and 5,142 flops, of which
+the crossbar is 8,428 cells, the link receiver 4,146 and unpack 3,329. The top's
+own logic mapped to about 14,000 cells with 6,724 flops, 6,464 of them in the
+output FIFO. Eight partitions therefore give about 8 x 26,292 + 14,000 =
+224,000 cells at synthesis, against the planned 222,000 (six would give
+172,000 and seven 198,000), so ``PARTITIONS`` stays at 8. Placement adds
+buffers: the placed partition holds 28,303 cells (runs/part_place_3).
+
+The partition's core is 123.98 x 125.28 um, sized from the synthesized area at
+52% utilization; placed, it is at 52.9% with cells, macros and taps counted.

@@ -26,6 +26,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical view, for the partition's TT timing model only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # LVT comes first, so it gives the flops, clock gates and clock buffers.

@@ -1,0 +1,63 @@
+# mpa_top: ORFS settings for the top, by stage
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+export TOP_VIEWS   = $(TOP_ROOT)/build/mpa_part/views
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = mpa_top
+export DESIGN_NICKNAME = mpa_top
+
+# Design: the top's own RTL. The partition is a black box from its views.
+export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v)) \
+                       $(addprefix $(TOP_ROOT)/rtl/common/, \
+                         mpa_sync.v mpa_clock_gate.v mpa_ring_node.v mpa_ring_bridge.v)
+export SDC_FILE      = $(TOP_ROOT)/constraints/mpa_top.sdc
+export TOP_SDC       = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/mpa_part.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/mpa_part_ss.lib
+
+# Corners: slow for setup, fast for hold, each with the partition's own view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/mpa_part_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/mpa_part_ff.lib
+
+# Synthesis
+# Flat, with the partitions as cells. top_synth.tcl gives them plain names
+# (u_part6, not g_part6.u_part6), and top_synth_keep.tcl keeps the spine
+# merge a chain of one OR per column. LVT gives flops, clock gates and clock
+# buffers; top.mk keeps SLVT out of synthesis for timing repair to use.
+export ASAP7_USE_VT           = LVT SLVT
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_SCRIPT           = $(TOP_SCRIPTS)/top_synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(TOP_SCRIPTS)/top_synth_keep.tcl
+
+# No adder map: the stock one builds ripple chains of HAxp5, with which the
+# order control's compare against expected + 1 missed by 6 ps at synthesis.
+export ADDER_MAP_FILE         =
+
+# Floorplan
+# The outline follows the partition's size (top_geometry.tcl).
+TOP_OUTLINE := $(shell tclsh $(TOP_SCRIPTS)/top_geometry.tcl $(TOP_VIEWS)/mpa_part.lef)
+export DIE_AREA            = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA           = $(wordlist 5,8,$(TOP_OUTLINE))
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_post_macros.tcl
+export MACRO_PLACE_HALO    = 2.16 1.08
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_TAPCELL_TCL    = $(TOP_SCRIPTS)/top_fifo_place.tcl
+export PDN_TCL             = $(TOP_SCRIPTS)/top_pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL   = $(TOP_SCRIPTS)/top_west_pins.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+
+# Routability mode inflated the spine's cells by 235% and then diverged
+# (GPL-0305); congestion is read from a trial global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0

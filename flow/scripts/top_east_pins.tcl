@@ -1,0 +1,37 @@
+# East edge pins, spread evenly in bit order over 200 um centred on the
+# spine, so that each bit slice of the output FIFO sits beside its pin. The
+# FIFO, its output register and their buffers take about 3,700 um2, half of
+# the 40 um east end over 185 um of height; no slice is then more than
+# 100 um from the spine, which the merge path must cross to reach it. From
+# south to north: the lower half of setup_data, then the handshake, ring and
+# scan outputs at the spine, then the upper half of setup_data.
+set span 200.0
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+
+set data [llength [get_ports {setup_data[*]}]]
+set half [expr {$data / 2}]
+set names {}
+for {set bit 0} {$bit < $half} {incr bit} {
+    lappend names "setup_data\[$bit\]"
+}
+lappend names setup_valid setup_ready
+foreach port [concat [get_ports {ring_out[*]}] [get_ports {scan_out[*]}]] {
+    lappend names [get_full_name $port]
+}
+for {set bit $half} {$bit < $data} {incr bit} {
+    lappend names "setup_data\[$bit\]"
+}
+
+set x [expr {[$die xMax] / $dbu}]
+set centre [expr {([$die yMin] + [$die yMax]) / 2 / $dbu}]
+set bottom [expr {$centre - $span / 2}]
+set step [expr {$span / ([llength $names] - 1)}]
+set index 0
+foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x [expr {$bottom + $index * $step}]] \
+        -force_to_die_boundary
+    incr index
+}
+puts "placed [llength $names] east pins, [format %.3f $step] um apart"

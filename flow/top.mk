@@ -1,0 +1,75 @@
+# Top flow through detailed placement, with the partitions as hardened blocks
+# from their views in build/mpa_part/views (make part-abstract). Each target
+# starts from the saved database of the stage before it.
+
+TOP_CONFIG  = flow/mpa_top/config.mk
+TOP_WORK    = build/mpa_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/mpa_top/base
+
+# The platform's list is given again with DFFHQx4 added, which has no scan
+# twin. The clock gate cell stays usable, since the RTL instantiates it.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4
+
+TOP_OPENROAD = openroad -exit -no_init -threads 4
+
+# Partition views: the partition's placed database, read with its own
+# settings, one corner a session
+PART_CONFIG   = flow/mpa_part/config.mk
+PART_WORK     = build/mpa_part
+PART_RESULTS  = $(PART_WORK)/results/asap7/mpa_part/base
+PART_VIEWS    = $(PART_WORK)/views
+PART_VIEW_DB ?= 3_place.odb
+
+.PHONY: part-abstract top-synth top-floorplan top-place top-check top-check-cases top-bumps
+
+part-abstract:
+	@test -f $(PART_RESULTS)/$(PART_VIEW_DB) || { echo "no $(PART_RESULTS)/$(PART_VIEW_DB): run the partition flow first"; exit 1; }
+	mkdir -p $(PART_VIEWS)
+	for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
+	    NUM_CORES=4 LOG_DIR=$(CURDIR)/$(PART_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_part_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DB=$(PART_VIEW_DB) VIEW_DIR=$(CURDIR)/$(PART_VIEWS) run || exit 1; \
+	done
+
+# SLVT stays out of synthesis and comes in only through timing repair.
+top-synth:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@test -f $(PART_VIEWS)/mpa_part.lef || { echo "no partition views: run make part-abstract"; exit 1; }
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL" synth
+	TOP_STAGE=synth TOP_DB=$(TOP_RESULTS)/1_synth.odb \
+	  $(TOP_OPENROAD) flow/scripts/top_cells.tcl | tee $(TOP_REPORTS)/top_cells_synth.txt
+
+top-floorplan:
+	@test -f $(TOP_RESULTS)/1_synth.odb || { echo "run top-synth first"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
+
+top-place:
+	@test -f $(TOP_RESULTS)/2_floorplan.odb || { echo "run top-floorplan first"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
+	TOP_STAGE=place TOP_DB=$(TOP_RESULTS)/3_place.odb \
+	  $(TOP_OPENROAD) flow/scripts/top_cells.tcl | tee $(TOP_REPORTS)/top_cells_place.txt
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_place_report.tcl \
+	  RUN_LOG_NAME_STEM=top_place_report run
+	$(MAKE) -f flow/top.mk top-check
+
+# Floorplan rules on the placed database and the flow's settings
+top-check:
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
+	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl
+
+# The same rules must reject a floorplan that breaks each of them.
+top-check-cases:
+	! TOP_DB=tests/cases/top_floorplan_bad.def TOP_CONFIG=tests/cases/top_floorplan_bad.mk \
+	  TOP_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PART_VIEWS)/mpa_part.lef" \
+	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl
+
+# Feed points of the modelled bump array, for sign-off's [power] sources
+top-bumps:
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(TOP_WORK)/top_bumps.toml \
+	  $(TOP_OPENROAD) flow/scripts/top_bumps.tcl
