@@ -24,7 +24,9 @@ model: model-cycle model-murphi
 model-cycle:
 	python3 model/mpa_model.py
 
+# rumur comes from Debian's packages
 model-murphi:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi
 
 -include flow/part.mk

@@ -385,11 +385,38 @@ Sizes and ``PARTITIONS``
 
 The first synthesis of the partition gave 26,292 cells and 5,142 flops, of which
 the crossbar is 8,428 cells, the link receiver 4,146 and unpack 3,329. The top's
-own logic mapped to about 14,000 cells with 6,724 flops, 6,464 of them in the
-output FIFO. Eight partitions therefore give about 8 x 26,292 + 14,000 =
-224,000 cells at synthesis, against the planned 222,000 (six would give
-172,000 and seven 198,000), so ``PARTITIONS`` stays at 8. Placement adds
-buffers: the placed partition holds 28,303 cells (runs/part_place_3).
+own logic came to 16,635 cells at its first synthesis, with 6,724 flops, 6,464
+of them in the output FIFO. Eight partitions therefore give 8 x 26,292 +
+16,635 = 226,971 cells at synthesis, against the planned 222,000; seven would
+give about 201,000 and six about 174,000, and only eight give the 144 macros,
+so ``PARTITIONS`` stays at 8. Placement adds buffers: the placed partition
+holds 28,534 cells (runs/part_place_4) and the placed top 22,592 of its own
+(runs/top_place_2), 250,864 in all before taps. The top is over the
+requirements' estimate of 14,000 because of the FIFO, as the plan expected.
 
-The partition's core is 123.98 x 125.28 um, sized from the synthesized area at
-52% utilization; placed, it is at 52.9% with cells, macros and taps counted.
+The partition's die is 140.4 x 116.64 um and its core 138.24 x 112.32 um, sized
+from the placed area at 52% utilization; placed, it is at 53.0% with cells,
+macros and taps counted. The width follows from the block's 2.2:1 outline. A
+first, nearly square outline (126.1 x 129.6 um) made the block 1.85:1, so the
+primitive store moved from above the bank rows into the middle of the north
+bank row, still flush with the outer edge (runs/part_place_4).
+
+Top floorplan as built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 631.2 x 285.1 um, 2.21:1. The partitions' west edges are at
+x = 14.256, 158.976, 303.696 and 448.416 um, the lower row mirrored about the x
+axis. The west end is about 12 um wide and the east end, which holds the output
+FIFO, about 40 um. The north
+and south strips for the ``ms_`` port buffers are 4.32 um (16 rows).
+
+The spine is 38.88 um high. M4 gives 20.8 tracks per um of height and M6 15.6;
+the M6 straps take a tenth of M6 and the spine's own cells a tenth of M4, and
+global routing keeps a quarter in reserve, which leaves about 25 wires per um.
+900 wires then need 36 um, rounded up to whole row pairs. A trial global route
+of the placed top had no overflow, with M4 at 26% and M6 at 15%.
+
+The channels between columns are 4.32 um, the two partitions' row halos, with
+no rows in them: with 8.64 um channels the placer filled them with buffers
+whose nets then had to cross the partitions.
+

@@ -149,17 +149,17 @@ foreach inst $macros {
 }
 
 # Sides. The primitive store is flush with the outer (north) edge, within one
-# 2.16 um placement step. Every mirrored vertex macro has an R0 partner to its
+# 2.16 um placement step, and no vertex macro is nearer that edge. Every mirrored vertex macro has an R0 partner to its
 # east across the shared channel, so both pin edges face it.
 set step [expr {round(2.16 * $dbu)}]
-set primitive_bottom [$core yMax]
+set primitive_top [$core yMax]
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
         set box [$inst getBBox]
         if {[$core yMax] - [$box yMax] >= $step} {
             fail "[$inst getName] is not on the north edge"
         }
-        set primitive_bottom [expr {min($primitive_bottom, [$box yMin])}]
+        set primitive_top [expr {min($primitive_top, [$box yMax])}]
     }
 }
 foreach inst $macros {
@@ -167,8 +167,8 @@ foreach inst $macros {
         continue
     }
     set box [$inst getBBox]
-    if {[$box yMax] > $primitive_bottom} {
-        fail "[$inst getName] is not below the primitive store"
+    if {[$box yMax] > $primitive_top} {
+        fail "[$inst getName] is nearer the north edge than the primitive store"
     }
     if {[$inst getOrient] ne "MY"} {
         continue

@@ -64,10 +64,15 @@ top-check:
 	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl
 
 # The same rules must reject a floorplan that breaks each of them.
+# It must fail, and on the rules that the bad input breaks, not on a crash.
 top-check-cases:
-	! TOP_DB=tests/cases/top_floorplan_bad.def TOP_CONFIG=tests/cases/top_floorplan_bad.mk \
+	mkdir -p $(TOP_WORK)
+	TOP_DB=tests/cases/top_floorplan_bad.def TOP_CONFIG=tests/cases/top_floorplan_bad.mk \
 	  TOP_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PART_VIEWS)/mpa_part.lef" \
-	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl
+	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl > $(TOP_WORK)/top_check_bad.txt 2>&1; \
+	  status=$$?; cat $(TOP_WORK)/top_check_bad.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL channel' $(TOP_WORK)/top_check_bad.txt && \
+	  grep -q '^FAIL pins' $(TOP_WORK)/top_check_bad.txt && grep -q '^FAIL layers' $(TOP_WORK)/top_check_bad.txt
 
 # Feed points of the modelled bump array, for sign-off's [power] sources
 top-bumps:

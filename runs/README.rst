@@ -47,6 +47,33 @@ inserted yet.
      - 5 (estimate)
      - not routed
      - core 15,533 um2, 52.9%
+   * - part_place_4
+     - ``mpa_part``
+     - detailed placement
+     - -42.1
+     - -2.51
+     - -15.3 (before the tree)
+     - 5 (estimate)
+     - not routed
+     - core 15,527 um2, 53.0%
+   * - top_place_1
+     - ``mpa_top``
+     - detailed placement, trial global route
+     - +22.3 (+14.8 after the trial route)
+     - 0
+     - +10.0 (before the tree)
+     - 0 (trial global route)
+     - not routed
+     - die 574.1 x 311.0 um (1.85:1)
+   * - top_place_2
+     - ``mpa_top``
+     - detailed placement, trial global route
+     - +16.5 (-20.5 after the trial route)
+     - 0 (-0.02 after the trial route)
+     - +9.1 (before the tree)
+     - 61, on M6 (trial global route)
+     - not routed
+     - die 631.2 x 285.1 um (2.21:1)
 
 part_place_1: first placement of the real partition
 ---------------------------------------------------
@@ -104,3 +131,116 @@ Left for the clock-tree and repair stages: the remaining buffer on each copy and
 the port buffer are the obvious places for SLVT (0% SLVT now). The next tightest
 register path is ``u_link_rx/free_quads`` at +27 ps, which scan's mux will eat
 into.
+
+top_place_1: the top on the partition's placed views
+----------------------------------------------------
+
+The top was placed with the partitions as hardened blocks, from an abstract LEF
+and SS, TT and FF timing models written from the partition's placed database
+(part_place_3), each corner in a session of its own. The top's own logic is
+18,356 cells at synthesis and 22,694 after placement, with 6,724 flops (6,464 in
+the output FIFO) and 64 clock gates.
+
+Three earlier top runs on a stand-in partition decided the structure:
+
+- Synthesis rebuilt each bit of the spine's eight-input OR as a tree across the
+  columns, which needs two or three wires per bit between columns; the placer
+  overflowed and a trial route had not finished after 25 minutes. The spine
+  merge is now kept as a chain, one OR per column, so one wire per bit runs
+  along the spine.
+- Left alone, the placer spread the FIFO's storage flops along the spine and
+  the setup outputs missed by 100 to 150 ps. The FIFO is now placed by script
+  in bit slices at the east end, with the east pins in bit order.
+- Channels of 8.64 um with rows filled with buffers whose nets then had to
+  cross the partitions, where only north-south M7 is free; the channel is now
+  4.32 um, the two partitions' row halos, with no rows in it.
+
+.. list-table:: Worst setup slack at SS by path group (ps)
+   :header-rows: 1
+
+   * - path
+     - placement
+     - trial global route
+   * - spine from the west column (u_part0 / u_part4)
+     - +197 / +189
+     - +100 / +122
+   * - spine from the east column (u_part3 / u_part7)
+     - +578 / +561
+     - +514 / +500
+   * - ``setup_data`` out / ``setup_ready``
+     - +118 / +22.3
+     - +113 / +14.8
+   * - ``disp_data`` out / ``disp_ready``
+     - +217 / +105
+     - +205 / +76
+   * - ``ms_data`` in / ``ms_credit``
+     - +403 / +744
+     - +402 / +743
+
+The partition's timing model from its placed database has no clock tree, so
+these figures are estimates; the views must be written again from the routed
+partition before the top's clock tree is built. ``scan_en`` gets ten cycles in
+the flow's SDC only (a multicycle on that port, with its reason); the sign-off
+modes hold it constant (func) or run at 10 ns (shift).
+
+This run left open: the block is 1.85:1 against the specification's 2.2:1, because the
+partition came out nearly square (126.1 x 129.6 um). The top's floorplan check
+fails on this one rule. At the same area a partition of about 140 x 117 um gives
+2.2:1; the macro stack (33.6 um primitive macros above two 28 um bank rows, the
+crossbar band and the slot band) needs about 118 um of height, so the reshaped
+partition needs the primitive macros moved beside the north bank row or the
+bands narrowed.
+
+part_place_4: a wide partition for the block's outline
+------------------------------------------------------
+
+top_place_1 showed that a nearly square partition (126.1 x 129.6 um) makes the
+block 1.85:1. At the same area the block needs partitions of about 140 x 117
+um, but the macro stack of part_place_3 (the 33.6 um primitive macros above two
+28 um bank rows, the crossbar band and the slot band) needs about 118 um of
+core height. The primitive store now sits in the middle of the north bank row,
+still flush with the outer edge, between bank pairs 1 and 2. That leaves a
+36.8 um crossbar band, and the die is 140.4 x 116.64 um (core 138.24 x 112.32
+um, 15,527 um2). The floorplan rule now asks that no vertex macro is nearer the
+north edge than the primitive store, in place of "below it".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part_place_3
+     - part_place_4
+   * - die (um)
+     - 126.144 x 129.6
+     - 140.4 x 116.64
+   * - utilization
+     - 52.9%
+     - 53.0%
+   * - WNS (ps)
+     - -25.0
+     - -42.1
+   * - TNS (ns)
+     - -1.49
+     - -2.51
+   * - cells
+     - 28,303
+     - 28,534
+
+The worst path is now a ``pair_data`` sequence bit, gated by the single
+``sending`` flop, whose gate was placed away from its pin and took a BUFx6f on
+the way (flop 57.5, buffer 33.5, NOR2 30.0, buffer 29.6, port buffer 41.9 ps).
+That is 4.7% of the period, still inside the 5% allowed at placement; a copy of
+``sending`` for the sequence and last bits, or SLVT in repair, is the fix.
+
+top_place_2: the top on the wide partition
+------------------------------------------
+
+With the partitions of part_place_4 the die is 631.2 x 285.1 um, 2.21:1, and
+the top's floorplan check passes every rule (aspect, orientations, columns,
+channels of 4.32 um, 2,153 pins on their edges, layers up to M7). Placed setup
+meets at SS (+16.5 ps, on ``setup_ready``); the spine has at least +260 ps from
+every column. The trial global route reads 61 overflows on M6 and -20.5 ps on
+the order control's compare of the head reports against the next sequence
+number (``u_order_ctrl.expected`` to ``match_next_any_q``), which timing repair
+after the clock tree has not yet seen. The top's own logic is 22,592 cells
+after placement.

@@ -16,7 +16,6 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set channel 6.0
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set slot_band 12.96
-set north_gap 6.48
 
 # Lower left corners go on the site grid in x. In y they go on the row grid
 # and the M4 track grid together (2.16 um = 8 rows = 45 tracks, counted from
@@ -74,22 +73,20 @@ proc instances_of {master_name} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Primitive store: one pair centred on the north edge, flush with the core,
-# with unpack's record registers in its channel and the link receiver on
-# both sides
+# The north row holds bank pairs 0 and 1, the primitive store pair in the
+# middle, flush with the north edge, then bank pairs 2 and 3; the south row
+# holds bank pairs 4 to 7 above the slot band. The crossbar band lies between
+# the rows. Putting the primitive store in the north row rather than above it
+# keeps the partition wide and low, which the block's 2.2:1 outline needs.
 set primitive [instances_of fakeregfile_128x64]
 if {[llength $primitive] != 2} {
     utl::error FLW 801 "expected 2 primitive store macros, found [llength $primitive]"
 }
 set primitive_height [expr {double([[[lindex $primitive 0] getMaster] getHeight]) / $dbu}]
 set primitive_y [snap [expr {$core_y1 - $primitive_height}] $core_y0 $grid_y down]
-place_pair {*}$primitive [expr {($core_x0 + $core_x1) / 2.0}] $primitive_y \
-    $channel $halo $core_x0 $site_x
 
-# Vertex banks: two rows of four pairs with the crossbar band between them.
-# The bank number comes from the instance name, and the two macros of a bank
-# share it. Banks 0 to 3 form the north row, 4 to 7 the south row, each row
-# west to east.
+# Vertex banks by the number in the instance name; the two macros of a bank
+# share it
 set banks {}
 foreach inst [instances_of fakeregfile_64x64] {
     if {![regexp {bank\D*(\d+)} [$inst getName] -> bank]} {
@@ -100,29 +97,52 @@ foreach inst [instances_of fakeregfile_64x64] {
 if {[dict size $banks] != 8} {
     utl::error FLW 803 "expected 8 vertex banks, found [dict size $banks]"
 }
-
-set bank_height [expr {double([[[lindex [dict get $banks 0] 0] getMaster] getHeight]) / $dbu}]
-set south_y [snap [expr {$core_y0 + $slot_band}] $core_y0 $grid_y nearest]
-set north_y [snap [expr {$primitive_y - $north_gap - $bank_height}] $core_y0 $grid_y down]
-set crossbar_band [expr {$north_y - $south_y - $bank_height}]
-puts [format "bank rows at y %.3f and %.3f, crossbar band %.2f um" $south_y $north_y $crossbar_band]
-if {$crossbar_band < 8.0} {
-    utl::error FLW 804 "crossbar band of [format %.2f $crossbar_band] um is too narrow for the core height"
-}
-
-# The outer pairs are flush with the west and east core edges, so no short
-# rows are left beside them, and the three gaps between pairs are equal.
-set bank_width [expr {double([[[lindex [dict get $banks 0] 0] getMaster] getWidth]) / $dbu}]
-set pair_width [expr {2 * $bank_width + $channel}]
-set gap [expr {($core_x1 - $core_x0 - 4 * $pair_width) / 3.0}]
-puts [format "bank pairs %.2f um wide with gaps of %.2f um" $pair_width $gap]
 dict for {bank pair} $banks {
     if {[llength $pair] != 2} {
         utl::error FLW 805 "bank $bank has [llength $pair] macros"
     }
-    set column [expr {$bank % 4}]
-    set row_y [expr {$bank < 4 ? $north_y : $south_y}]
-    set centre_x [expr {$core_x0 + $pair_width / 2.0 + $column * ($pair_width + $gap)}]
-    place_pair {*}$pair $centre_x $row_y \
+}
+
+set bank_height [expr {double([[[lindex [dict get $banks 0] 0] getMaster] getHeight]) / $dbu}]
+set bank_width [expr {double([[[lindex [dict get $banks 0] 0] getMaster] getWidth]) / $dbu}]
+set primitive_width [expr {double([[[lindex $primitive 0] getMaster] getWidth]) / $dbu}]
+set pair_width [expr {2 * $bank_width + $channel}]
+set primitive_pair_width [expr {2 * $primitive_width + $channel}]
+set south_y [snap [expr {$core_y0 + $slot_band}] $core_y0 $grid_y nearest]
+set north_y $primitive_y
+set crossbar_band [expr {$north_y - $south_y - $bank_height}]
+puts [format "rows at y %.3f and %.3f, crossbar band %.2f um" $south_y $north_y $crossbar_band]
+if {$crossbar_band < 8.0} {
+    utl::error FLW 804 "crossbar band of [format %.2f $crossbar_band] um is too narrow for the core height"
+}
+
+# North row: five pairs, the outer ones flush with the core's west and east
+# edges so no short rows are left beside them, with four equal gaps
+set core_width [expr {$core_x1 - $core_x0}]
+set north_gap [expr {($core_width - 4 * $pair_width - $primitive_pair_width) / 4.0}]
+set south_gap [expr {($core_width - 4 * $pair_width) / 3.0}]
+puts [format "pairs %.2f um wide; gaps %.2f um in the north row, %.2f um in the south row" \
+    $pair_width $north_gap $south_gap]
+if {$north_gap < 2 * $halo + 1.0} {
+    utl::error FLW 806 "north row gaps of [format %.2f $north_gap] um leave no room between the halos"
+}
+set x $core_x0
+foreach item {0 1 primitive 2 3} {
+    if {$item eq "primitive"} {
+        place_pair {*}$primitive [expr {$x + $primitive_pair_width / 2.0}] $north_y \
+            $channel $halo $core_x0 $site_x
+        set x [expr {$x + $primitive_pair_width + $north_gap}]
+    } else {
+        place_pair {*}[dict get $banks $item] [expr {$x + $pair_width / 2.0}] $north_y \
+            $channel $halo $core_x0 $site_x
+        set x [expr {$x + $pair_width + $north_gap}]
+    }
+}
+
+# South row: four pairs with three equal gaps
+foreach bank {4 5 6 7} {
+    set column [expr {$bank - 4}]
+    set centre_x [expr {$core_x0 + $pair_width / 2.0 + $column * ($pair_width + $south_gap)}]
+    place_pair {*}[dict get $banks $bank] $centre_x $south_y \
         $channel $halo $core_x0 $site_x
 }

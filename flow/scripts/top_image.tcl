@@ -1,9 +1,10 @@
 # Small picture of a saved top database, cells and partitions only, for the
-# run records (TOP_IMAGE_PIXELS wide, 1200 by default)
+# run records (TOP_IMAGE_PIXELS wide, 2400 by default; narrower pictures lose
+# the standard cells)
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
 
-set pixels 1200
+set pixels 2400
 if {[info exists ::env(TOP_IMAGE_PIXELS)]} {
     set pixels $::env(TOP_IMAGE_PIXELS)
 }

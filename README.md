@@ -9,30 +9,43 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/part_place_3/part_place.png" width="300" alt="placed partition">
+<img src="runs/top_place_2/top_place.png" width="600" alt="placed top">
 
-The placed partition: primitive macros at the outer (north) edge, eight bank
-pairs in two rows facing their shared register channels, the crossbar band
-between the rows, slot registers along the spine (south) edge.
+The placed top: eight partitions in two rows, the lower row mirrored, the
+spine between them and the output FIFO at the east end against the setup pins.
+runs/part_place_4 shows a placed partition.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans at full size; clock tree, routing, scan insertion and the full
-sign-off run are the next work (signoff/pending lists every open item).
+The design is **not signed off**. Both levels are placed at full size on their
+designed floorplans (`PARTITIONS` = 8); scan insertion, the clock trees,
+routing and the full sign-off run are the next work, and signoff/pending lists
+every open item with its figure. The RTL is not frozen yet.
 
-| target | specification | measured | commit, run |
+| target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.630 | bench `+test=workload` (signoff bench) |
-| vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 (model) | `make model-cycle` |
-| primitive read to `setup_data` | at most 9 cycles | 7 (idle-engine rule held, least margin 1 cycle) | bench `+test=latency` |
-| partition cells | about 26,000 | see runs/README.rst | part_place_3 |
+| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.630 | bench `+test=workload` |
+| vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 | cycle model, `make model-cycle` |
+| primitive read to `setup_data` | at most 9 cycles | 7; idle-engine rule held with 1 cycle to spare | bench `+test=latency` |
+| partition cells | about 26,000 | 26,292 synthesized, 28,534 placed | part_place_4 |
+| top's own cells | about 14,000 | 18,356 synthesized, 22,592 placed (open) | top_place_2 |
+| cells in all | about 222,000 | 226,971 at first synthesis, 250,864 placed | part_place_4, top_place_2 |
 | macros | 144 | 144 (8 x 18) | RTL |
-| partition utilization | 52% | see runs/README.rst | part_place_3 |
-| placed setup slack, partition, SS | within about 5% of 889 ps | see runs/README.rst | part_place_3 |
-| SLVT share | at most 28% | see runs/README.rst | part_place_3 |
+| partition utilization | 52% | 53.0% placed | part_place_4 |
+| block aspect | about 2.2:1 | 2.21:1 (631.2 x 285.1 um) | top_place_2 |
+| channels between partitions | at most 12 um | 4.32 um | top_place_2 |
+| placed setup slack at SS, partition | within about 5% of 889 ps | -42.1 ps (4.7%) | part_place_4 |
+| placed setup slack at SS, top | | +16.5 ps; -20.5 ps and 61 overflows (M6) at a trial global route | top_place_2 |
+| SLVT share | at most 28% | 0.0% (no repair yet) | part_place_4 |
+| static IR drop, partition | 1.0% | 0.80% (estimate on the first outline) | part_place_1 |
+| coverage | 90% lines and branches | 99.5% lines, 99.6% branches | signoff coverage at the top |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at the top |
-| sign-off | SIGNOFF PASS | not run beyond `--early` | |
+| scan chains | at most 1,500 flops each | not inserted yet | |
+| sign-off | SIGNOFF PASS | `--early` passes at both levels; no full run | |
+
+All timing figures are at placement with ideal clocks and rest on the
+fakeregfile macros' typical-only view with a 10% derate, so they are
+estimates. runs/README.rst has the record of each run.
 
 ## Required tools
 
