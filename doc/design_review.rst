@@ -6,7 +6,9 @@ and got only the requirements and the plan. They worked concrete cases through
 it and reported only faults that they could show. A second reading of the plan
 against the requirements followed later. Each finding is listed below with the
 fix now in the design and the test or run that covers it. "Bench" names a run of
-tb/mpa_tb.sv (``+test=NAME``).
+tb/mpa_tb.sv (``+test=NAME``). Every bench run named below passes on the
+current RTL, and both Murphi models pass (model/murphi/README.rst). R12's ECO
+case waits for the ECO.
 
 First review
 ------------

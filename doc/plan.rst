@@ -303,6 +303,46 @@ uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
 Flat timing across both levels, with every partition's parasitics, is the final
 judge of these budgets.
 
+Models
+------
+
+A Python cycle model (model/mpa_model.py) runs the partition's vertex path and
+the engine on the project's workloads (tests/cases/gen_workload.py:
+optimizer-ordered 64-vertex meshlets from a torus, an icosphere and a displaced
+grid, and row-order tiles 8 and 16 vertices wide). It follows the pairing,
+reuse, bank mapping and arbitration rules exactly and takes the turn gap as a
+parameter. It leaves out ``pair_stop``, the output FIFO and the release queue
+(the setup unit and dispatcher are always ready), resets and the ring.
+
+Two Murphi models (model/murphi/, ``make model``) check the ordering protocol.
+The message model has two cores, three meshlets, two credits per link, input
+FIFOs of two, one table entry per partition, an output FIFO of three with
+``pair_stop`` and a release queue of one; any message that a state does not
+expect is an error. The pipeline model has the registers and depths of the RTL
+from the head report to the FIFO, cycle by cycle. Both check order, loss,
+duplication, FIFO and release-queue overflow and deadlock, and both pass. Their
+writer had to decide the following:
+
+- A meshlet's position and primitive beats stand as one data beat and a last
+  beat, and its pairs are chosen pair by pair at issue (at most two with
+  triangles in the message model, eight in the pipeline model).
+- Every partition gets ``pair_stop`` through the same registers, so one copy
+  stands for all.
+- The message model has no time, so the stop's latency is bounded as one issue
+  after the rise and one pair in flight on the spine.
+- Bank conflicts last at most one extra cycle, and meshlet 0 is fixed to
+  partition 0 in the pipeline model; a release queue of two there lets a full
+  queue occur with three meshlets.
+
+They leave out both resets, the ring and the view enable, the data and pairing
+rules, stores beyond one table entry, format errors, sequence wrap, more than
+two partitions and three meshlets, and conflicts of more than two cycles. No
+counterexample came from the protocol or the RTL's depths. A run with the stop
+threshold one beat later loses a beat, which became the bench's exact-threshold
+burst in ``+test=backpressure``; the two other cases the models reach (one
+partition owning meshlets n and n+1, a turn ending with the stop raised) are in
+``+test=handover`` and ``+test=backpressure``.
+
 Late ECO provision
 ------------------
 

@@ -244,3 +244,33 @@ the order control's compare of the head reports against the next sequence
 number (``u_order_ctrl.expected`` to ``match_next_any_q``), which timing repair
 after the clock tree has not yet seen. The top's own logic is 22,592 cells
 after placement.
+
+part_place_5: a send-flag copy of its own for the sequence bits (taken back)
+----------------------------------------------------------------------------
+
+The worst path of part_place_4 starts at ``sending``, which drives
+``pair_valid`` and gates the sequence number and last flag. A copy of it for
+those eleven bits was tried. Synthesis merged the copy back into ``sending``
+(the flop count stayed at 5,194), and the placed WNS moved only from -42.1 to
+-39.7 ps, so the RTL change was taken back. The path's buffers sit between the
+gate and its pin as well as after the flop, so the cure is placement of the
+gating next to the sideband pins and SLVT in repair, not another flop.
+
+part_cts_trial: the stock clock-tree step on part_place_4 (failed)
+------------------------------------------------------------------
+
+A trial of ORFS's own clock-tree step, without our hooks, on the placed
+partition stopped in detailed placement (DPL-0036, 581 cells not placed) after
+hold repair had inserted 5,968 buffers for 1,739 endpoints::
+
+    [INFO RSZ-0046] Found 1739 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5968 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+This is the trap the flow notes describe for fakeregfile macros: the tree
+builder puts the 18 macros' clock pins on a tree of their own, clocked well
+before the registers, and every macro input then needs hold buffers. The clock
+tree hook must take the macros' clock pins off the tree before CTS and hang
+them on the register tree after it, source the SDC again with
+``clock_tree_built`` set, and repair from there (SKIP_CTS_REPAIR_TIMING with a
+POST_CTS hook). This is the first item of the next pass.
