@@ -16,7 +16,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PART_OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-cases
+.PHONY: part-synth part-floorplan part-place part-cts part-check part-check-cases
 
 # SLVT stays out of synthesis and comes in only through timing repair.
 part-synth:
@@ -41,6 +41,14 @@ part-place:
 	PART_DB=$(PART_RESULTS)/3_place.odb PART_IMAGE=$(PART_REPORTS)/part_place.png \
 	  QT_QPA_PLATFORM=offscreen $(PART_OPENROAD) flow/scripts/part_image.tcl
 	$(PART_ORFS) elapsed
+
+# Clock tree with the macros' clock pins on the register tree, then setup and
+# hold repair with the SDC read again (flow/scripts/part_cts_*.tcl)
+part-cts:
+	@test -f $(PART_RESULTS)/3_place.odb || { echo "run part-place first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-cts
+	PART_STAGE=cts PART_DB=$(PART_RESULTS)/4_cts.odb \
+	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_cts.txt
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

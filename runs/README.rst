@@ -56,6 +56,15 @@ inserted yet.
      - 5 (estimate)
      - not routed
      - core 15,527 um2, 53.0%
+   * - part_cts_1
+     - ``mpa_part``
+     - clock tree, setup and hold repair
+     - -24.1
+     - -0.65
+     - +8.6 (10 ps margin asked)
+     - not routed
+     - not routed
+     - core 15,527 um2, 56.2%
    * - top_place_1
      - ``mpa_top``
      - detailed placement, trial global route
@@ -274,3 +283,47 @@ tree hook must take the macros' clock pins off the tree before CTS and hang
 them on the register tree after it, source the SDC again with
 ``clock_tree_built`` set, and repair from there (SKIP_CTS_REPAIR_TIMING with a
 POST_CTS hook). This is the first item of the next pass.
+
+part_cts_1: clock tree with the macros on the register tree
+-----------------------------------------------------------
+
+The clock-tree hooks (flow/scripts/part_cts_pre.tcl and part_cts_post.tcl, run
+by ``make part-cts``) take the 36 macro clock pins off ``clk_core`` before the
+tree is built, build the tree with BUFx12f and the clock wires estimated on M5,
+then hang each macro's clock pins on the leaf net of the nearest register that
+no clock gate drives. The SDC is then read again with ``clock_tree_built`` set,
+the clocks are propagated, and setup and then hold are repaired (hold margin
+10 ps, for the 4 to 6 ps that flat timing loses inside a block). On the
+database of part_place_4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part_cts_trial (stock step)
+     - part_cts_1
+   * - hold endpoints repaired
+     - 1,739
+     - 1,292
+   * - hold buffers
+     - 5,968, then detailed placement failed
+     - 3,148
+   * - setup WNS after repair (ps)
+     - not reached
+     - -24.1 (TNS -0.65 ns)
+   * - hold WNS after repair (ps)
+     - not reached
+     - +8.6
+   * - cells
+     -
+     - 32,854 (SLVT 3.6%)
+   * - utilization
+     -
+     - 56.2%
+
+Most of the hold repairs are the fakeregfile macros' inputs, whose Liberty
+asks for 50 ps of hold (55 ps with the 10% derate); about 1,300 macro inputs
+take two or three buffers each. The step took 2 minutes 39 seconds at 4
+threads. Scan is still not inserted, and the run was made in a separate flow
+variant on the same placed database, so it is a trial of the hooks ahead of the
+first full pass.

@@ -68,3 +68,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Spare cells for the degenerate triangle ECO go beside these registers.
 export POST_GLOBAL_PLACE_TCL  = $(PART_HOOKS)/part_spares.tcl
 export PART_RECORD_REGISTERS  = u_unpack/record_data*
+
+# Clock tree. The macros' clock pins come off the tree before it is built and
+# go onto register leaves after it; timing repair then runs in the POST hook
+# with the SDC read again for the built tree.
+export PRE_CTS_TCL            = $(PART_HOOKS)/part_cts_pre.tcl
+export POST_CTS_TCL           = $(PART_HOOKS)/part_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
