@@ -18,7 +18,8 @@ runs/part_place_4 shows a placed partition.
 ## Status
 
 The design is **not signed off**. Both levels are placed at full size on their
-designed floorplans (`PARTITIONS` = 8); scan insertion, the clock trees,
+designed floorplans (`PARTITIONS` = 8), and a first clock tree of the
+partition has been built and repaired; scan insertion, the top's tree,
 routing and the full sign-off run are the next work, and signoff/pending lists
 every open item with its figure. The RTL is not frozen yet.
 
@@ -35,6 +36,7 @@ every open item with its figure. The RTL is not frozen yet.
 | block aspect | about 2.2:1 | 2.21:1 (631.2 x 285.1 um) | top_place_2 |
 | channels between partitions | at most 12 um | 4.32 um | top_place_2 |
 | placed setup slack at SS, partition | within about 5% of 889 ps | -42.1 ps (4.7%) | part_place_4 |
+| partition after clock tree and repair, SS / FF | | setup -24.1 ps, hold +8.6 ps, 3,148 hold buffers | part_cts_1 |
 | placed setup slack at SS, top | | +16.5 ps; -20.5 ps and 61 overflows (M6) at a trial global route | top_place_2 |
 | SLVT share | at most 28% | 0.0% (no repair yet) | part_place_4 |
 | static IR drop, partition | 1.0% | 0.80% (estimate on the first outline) | part_place_1 |
@@ -66,7 +68,7 @@ netlist, and the floorplan rule scripts on bad inputs. It ends with
 `N passed, M failed`.
 
 Other targets: `make bench` (the twelve bench runs), `make model` (cycle model
-and Murphi models), `make part-synth part-floorplan part-place`,
+and Murphi models), `make part-synth part-floorplan part-place part-cts`,
 `make part-abstract top-synth top-floorplan top-place`.
 
 ## Layout of the repository
