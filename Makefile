@@ -31,6 +31,14 @@ model-murphi:
 
 -include flow/part.mk
 -include flow/top.mk
+-include flow/checks.mk
+-include flow/sta.mk
+
+# Every level from a clean checkout to GDS, then the sign-off command at both
+# levels (the partition first, since the top's levels check reads its run) and
+# the project's own scripts. Every step runs; the summary fails if one did.
+signoff:
+	tests/signoff.sh
 
 clean:
 	rm -rf build/mpa_part build/mpa_top build/signoff build/bench

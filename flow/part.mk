@@ -12,11 +12,11 @@ PART_LOGS    = $(PART_WORK)/logs/asap7/mpa_part/base
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=4
+            DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=8
 
-PART_OPENROAD = openroad -exit -no_init -threads 4
+PART_OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: part-synth part-floorplan part-place part-cts part-check part-check-cases
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-check part-check-cases
 
 # SLVT stays out of synthesis and comes in only through timing repair.
 part-synth:
@@ -50,14 +50,44 @@ part-cts:
 	PART_STAGE=cts PART_DB=$(PART_RESULTS)/4_cts.odb \
 	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_cts.txt
 
+# Global route with repair on its parasitics and antenna repair
+part-grt:
+	@test -f $(PART_RESULTS)/4_cts.odb || { echo "run part-cts first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-5_1_grt
+	PART_STAGE=grt PART_DB=$(PART_RESULTS)/5_1_grt.odb \
+	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_grt.txt
+
+# Detailed route with antenna repair, then fill cells
+part-route:
+	@test -f $(PART_RESULTS)/5_1_grt.odb || { echo "run part-grt first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report (netlist, SPEF, DEF) and the GDS
+part-final:
+	@test -f $(PART_RESULTS)/5_route.odb || { echo "run part-route first"; exit 1; }
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-finish
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
+	PART_STAGE=final PART_DB=$(PART_RESULTS)/6_final.odb \
+	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_final.txt
+	PART_DB=$(PART_RESULTS)/6_final.odb PART_IMAGE=$(PART_REPORTS)/part_final.png \
+	  QT_QPA_PLATFORM=offscreen $(PART_OPENROAD) flow/scripts/part_image.tcl
+	$(PART_ORFS) elapsed
+
 # Floorplan rules on the placed database and the flow's settings
 part-check:
 	CHECK_CONFIG=$(PART_CONFIG) CHECK_DB=$(PART_RESULTS)/3_place.odb \
 	  $(PART_OPENROAD) flow/check_floorplan.tcl
+	CHECK_CONFIG=$(PART_CONFIG) CHECK_DB=$(PART_RESULTS)/3_place.odb \
+	  $(PART_OPENROAD) flow/check_scan.tcl
 
-# The same rules must reject a bad setting: the copy in tests/cases routes to M7.
+# The same rules must reject bad settings: the copies in tests/cases route to
+# M7 and allow 1,000 flops a chain.
 part-check-cases:
 	CHECK_CONFIG=tests/cases/mpa_part_config_m7.mk CHECK_DB=$(PART_RESULTS)/3_place.odb \
 	  $(PART_OPENROAD) flow/check_floorplan.tcl > $(PART_REPORTS)/part_check_bad.txt 2>&1; \
 	  status=$$?; cat $(PART_REPORTS)/part_check_bad.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL MAX_ROUTING_LAYER = M7 is above M6' $(PART_REPORTS)/part_check_bad.txt
+	CHECK_CONFIG=tests/cases/mpa_part_config_scan_short.mk CHECK_DB=$(PART_RESULTS)/3_place.odb \
+	  $(PART_OPENROAD) flow/check_scan.tcl > $(PART_REPORTS)/part_scan_bad.txt 2>&1; \
+	  status=$$?; cat $(PART_REPORTS)/part_scan_bad.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL chain 0 holds [0-9]* flops, above 1000' $(PART_REPORTS)/part_scan_bad.txt

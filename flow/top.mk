@@ -22,9 +22,9 @@ PART_CONFIG   = flow/mpa_part/config.mk
 PART_WORK     = build/mpa_part
 PART_RESULTS  = $(PART_WORK)/results/asap7/mpa_part/base
 PART_VIEWS    = $(PART_WORK)/views
-PART_VIEW_DB ?= 3_place.odb
+PART_VIEW_DB ?= 6_final.odb
 
-.PHONY: part-abstract top-synth top-floorplan top-place top-check top-check-cases top-bumps
+.PHONY: part-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-cases top-bumps
 
 part-abstract:
 	@test -f $(PART_RESULTS)/$(PART_VIEW_DB) || { echo "no $(PART_RESULTS)/$(PART_VIEW_DB): run the partition flow first"; exit 1; }
@@ -35,6 +35,12 @@ part-abstract:
 	    RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(PART_VIEW_DB) VIEW_DIR=$(CURDIR)/$(PART_VIEWS) run || exit 1; \
 	done
+	if [ "$(PART_VIEW_DB)" = 6_final.odb ]; then \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/mpa_part.gds && \
+	  cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/mpa_part.v && \
+	  cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/mpa_part.spef && \
+	  cp $(PART_RESULTS)/6_final.sdc $(PART_VIEWS)/mpa_part.sdc; \
+	fi
 
 # SLVT stays out of synthesis and comes in only through timing repair.
 top-synth:
@@ -58,10 +64,36 @@ top-place:
 	  RUN_LOG_NAME_STEM=top_place_report run
 	$(MAKE) -f flow/top.mk top-check
 
+# Clock tree for the top's registers, the partitions' trunk balanced against
+# their latency, then repair (flow/scripts/top_cts_*.tcl)
+top-cts:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "run top-place first"; exit 1; }
+	@test -f $(PART_VIEWS)/mpa_part_latency_ss.txt || { echo "no partition latency: make part-abstract from the routed partition"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
+
+top-grt:
+	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "run top-cts first"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
+
+top-route:
+	@test -f $(TOP_RESULTS)/5_1_grt.odb || { echo "run top-grt first"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and the GDS merged with the partitions'
+top-final:
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "run top-route first"; exit 1; }
+	@test -f $(PART_VIEWS)/mpa_part.gds || { echo "no partition GDS in $(PART_VIEWS)"; exit 1; }
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_REPORTS)/top_final.png \
+	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/scripts/top_image.tcl
+
 # Floorplan rules on the placed database and the flow's settings
 top-check:
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
 	  $(TOP_OPENROAD) flow/check_top_floorplan.tcl
+	CHECK_CONFIG=$(TOP_CONFIG) CHECK_DB=$(TOP_RESULTS)/3_place.odb \
+	  $(TOP_OPENROAD) flow/check_scan.tcl
 
 # The same rules must reject a floorplan that breaks each of them.
 # It must fail, and on the rules that the bad input breaks, not on a crash.
@@ -76,5 +108,5 @@ top-check-cases:
 
 # Feed points of the modelled bump array, for sign-off's [power] sources
 top-bumps:
-	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(TOP_WORK)/top_bumps.toml \
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=signoff/mpa_top_bumps.toml \
 	  $(TOP_OPENROAD) flow/scripts/top_bumps.tcl

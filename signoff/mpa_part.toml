@@ -7,6 +7,15 @@ synth = "build/mpa_part/results/asap7/mpa_part/base/1_2_yosys.v"
 odb = "build/mpa_part/results/asap7/mpa_part/base/6_final.odb"
 gds = "build/mpa_part/results/asap7/mpa_part/base/6_final.gds"
 
+# Scan flops replace every flop after the floorplan and are stitched after
+# global placement (flow/scripts/scan_swap.tcl, scan_stitch.tcl); the RTL
+# declares the scan ports and leaves the outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted after synthesis; six chains from scan_in[k] to scan_out[k]"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_part_func.sdc"]

@@ -1,7 +1,7 @@
 # mpa_part: ORFS settings for the partition, by stage
 
 PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-PART_HOOKS := $(PART_ROOT)/flow/scripts
+export PART_HOOKS := $(PART_ROOT)/flow/scripts
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = mpa_part
@@ -60,13 +60,21 @@ export MACRO_ROWS_HALO_Y   = 1.0
 export IO_CONSTRAINTS      = $(PART_HOOKS)/part_pins.tcl
 export PDN_TCL             = $(PART_HOOKS)/part_pdn.tcl
 
+# Scan: every flop becomes a scan flop after the floorplan, and the chains are
+# stitched by location after global placement (flow/scripts/scan_*.tcl).
+# Chains 0 to 4 are on clk_core, chain 5 on clk_ring, as the ports declare.
+export POST_FLOORPLAN_TCL     = $(PART_HOOKS)/scan_swap.tcl
+export SCAN_CHAIN_CLOCKS      = clk_core clk_core clk_core clk_core clk_core clk_ring
+export SCAN_MAX_LENGTH        = 1500
+
 # Placement
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Spare cells for the degenerate triangle ECO go beside these registers.
-export POST_GLOBAL_PLACE_TCL  = $(PART_HOOKS)/part_spares.tcl
+# Spare cells for the degenerate triangle ECO go beside these registers, and
+# the scan chains are stitched, both after global placement.
+export POST_GLOBAL_PLACE_TCL  = $(PART_HOOKS)/part_post_place.tcl
 export PART_RECORD_REGISTERS  = u_unpack/record_data*
 
 # Clock tree. The macros' clock pins come off the tree before it is built and
@@ -78,3 +86,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Routing: antenna repair after global and after detailed routing (the
+# flow's five rounds each), then fill. The stock metric reports are skipped
+# to save time; the project's own reports run after each stage.
+export SKIP_REPORT_METRICS    = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -61,3 +61,30 @@ export GPL_TIMING_DRIVEN      = 1
 # Routability mode inflated the spine's cells by 235% and then diverged
 # (GPL-0305); congestion is read from a trial global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan: the top's own flops become scan flops after the floorplan and are
+# stitched by location after global placement. Chains 0 to 6 are on
+# clk_core and chain 7 on clk_ring; the partitions' chains pass straight
+# through the top's ports.
+export POST_FLOORPLAN_TCL     = $(TOP_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS      = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring
+export SCAN_MAX_LENGTH        = 1500
+
+# Clock tree for the top's registers; the partitions' clock pins get their
+# own trunk, balanced against the partition's latency, and timing repair runs
+# in the POST hook with the SDC read again for the built tree.
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing and finishing. The partitions' GDS is merged into the top's.
+export SKIP_REPORT_METRICS    = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ADDITIONAL_GDS         = $(TOP_VIEWS)/mpa_part.gds
+export GDS_ALLOW_EMPTY        = fake.*
+export PRE_FINAL_REPORT_TCL   = $(TOP_SCRIPTS)/top_final_pre.tcl

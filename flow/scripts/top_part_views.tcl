@@ -48,6 +48,16 @@ if {$stage >= 4} {
     set_propagated_clock [all_clocks]
 }
 
+# Mean clock arrival at the partition's registers, which the top's tree
+# balances against
+if {$stage >= 4} {
+    set latency [open $::env(VIEW_DIR)/mpa_part_latency_$suffix.txt w]
+    foreach clock {clk_core clk_ring} {
+        puts $latency [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+    }
+    close $latency
+}
+
 # The top's own clock tree gives the source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mpa_part_$suffix -cell_name mpa_part \
