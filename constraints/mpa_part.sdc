@@ -64,6 +64,15 @@ set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core -max 400 $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
+
+# Flow only: scan_en reaches all 5,165 scan flops and keeps its hold check,
+# but gets ten core cycles of setup. Sign-off's func mode holds it at 0, and
+# in shift mode it moves with the 10 ns clock, so one core cycle would only
+# draw repair on a tree that no functional path uses.
+if {![info exists ::mpa_part_mode]} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
 set_output_delay {*}$core -max 400 $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
 set_input_delay {*}$ring -max 2500 [get_ports {scan_in[5]}]

@@ -29,10 +29,15 @@ part-synth:
 part-floorplan:
 	@test -f $(PART_RESULTS)/1_synth.odb || { echo "run part-synth first"; exit 1; }
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-floorplan
+	# The scan swap replaces every flop after the SDC was read, so the
+	# written SDC has lost the registers of its crossing bounds: the
+	# project's SDC takes its place for the stages that follow.
+	cp constraints/mpa_part.sdc $(PART_RESULTS)/2_floorplan.sdc
 
 part-place:
 	@test -f $(PART_RESULTS)/2_floorplan.odb || { echo "run part-floorplan first"; exit 1; }
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-place
+	python3 flow/check_sdc_exceptions.py $(PART_RESULTS)/3_place.sdc
 	PART_DB=$(PART_RESULTS)/3_place.odb \
 	  $(PART_OPENROAD) flow/scripts/part_cells.tcl | tee $(PART_REPORTS)/part_cells_place.txt
 	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/part_place_report.tcl \
@@ -81,7 +86,7 @@ part-check:
 	  $(PART_OPENROAD) flow/check_scan.tcl
 
 # The same rules must reject bad settings: the copies in tests/cases route to
-# M7 and allow 1,000 flops a chain.
+# M7 and allow 1,000 flops a chain, and a written SDC has lost an endpoint.
 part-check-cases:
 	CHECK_CONFIG=tests/cases/mpa_part_config_m7.mk CHECK_DB=$(PART_RESULTS)/3_place.odb \
 	  $(PART_OPENROAD) flow/check_floorplan.tcl > $(PART_REPORTS)/part_check_bad.txt 2>&1; \
@@ -91,3 +96,6 @@ part-check-cases:
 	  $(PART_OPENROAD) flow/check_scan.tcl > $(PART_REPORTS)/part_scan_bad.txt 2>&1; \
 	  status=$$?; cat $(PART_REPORTS)/part_scan_bad.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL chain 0 holds [0-9]* flops, above 1000' $(PART_REPORTS)/part_scan_bad.txt
+	python3 flow/check_sdc_exceptions.py tests/cases/sdc_lost_endpoint.sdc > $(PART_REPORTS)/part_sdc_bad.txt 2>&1; \
+	  status=$$?; cat $(PART_REPORTS)/part_sdc_bad.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL exception without an endpoint' $(PART_REPORTS)/part_sdc_bad.txt

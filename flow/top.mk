@@ -54,10 +54,15 @@ top-synth:
 top-floorplan:
 	@test -f $(TOP_RESULTS)/1_synth.odb || { echo "run top-synth first"; exit 1; }
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
+	# The scan swap replaces every flop after the SDC was read, so the
+	# written SDC has lost the registers of its crossing bounds: the
+	# project's SDC takes its place for the stages that follow.
+	cp constraints/mpa_top.sdc $(TOP_RESULTS)/2_floorplan.sdc
 
 top-place:
 	@test -f $(TOP_RESULTS)/2_floorplan.odb || { echo "run top-floorplan first"; exit 1; }
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
+	python3 flow/check_sdc_exceptions.py $(TOP_RESULTS)/3_place.sdc
 	TOP_STAGE=place TOP_DB=$(TOP_RESULTS)/3_place.odb \
 	  $(TOP_OPENROAD) flow/scripts/top_cells.tcl | tee $(TOP_REPORTS)/top_cells_place.txt
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_place_report.tcl \

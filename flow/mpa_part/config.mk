@@ -41,16 +41,18 @@ export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 
 # Floorplan
-# The core is sized from the placed area at 52%: 3,783 um2 of cells, 4,307
-# um2 of macros and 131 um2 of taps over 138.24 x 112.32 um (15,527 um2). The
-# width is set by the block's 2.2:1 outline: four partitions of 140.4 um, three
-# 4.32 um channels and the 12 and 40 um ends make 626.9 um, against two rows of
-# 116.64 um, the 38.88 um spine and the edge strips, 285.1 um. The die's width
+# The core is sized from the placed area with scan at 52%: 4,434 um2 of cells
+# (5,165 scan flops among them), 4,307 um2 of macros and 132 um2 of taps over
+# 145.152 x 117.72 um (17,087 um2). Without scan the same RTL placed at 53% on
+# 138.24 x 112.32 um; the scan flops are a quarter wider, which took it to 57%.
+# The block's 2.2:1 outline follows: four partitions of 147.312 um, three
+# 4.32 um channels and the 12 and 40 um ends make 654.2 um, against two rows of
+# 122.04 um, the 38.88 um spine and the edge strips, 295.9 um. The die's width
 # is a multiple of 0.432 um (sites and M5 tracks together) and its height of
 # 0.54 um (two rows), so copies at the top stay on both grids. The 2.16 um
 # margins at the north and south edges leave room to enter from the pins.
-export DIE_AREA            = 0 0 140.4 116.64
-export CORE_AREA           = 1.08 2.16 139.32 114.48
+export DIE_AREA            = 0 0 147.312 122.04
+export CORE_AREA           = 1.08 2.16 146.232 119.88
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export MACRO_PLACEMENT_TCL = $(PART_HOOKS)/part_macros.tcl

@@ -1,0 +1,109 @@
+# Flat timing across both levels and the targets that sign-off does not
+# measure (checks/). Results go under build/checks_sta.
+
+SHELL := /bin/bash
+
+CHECKS_OUT            = build/checks_sta
+
+# Flat timing: both final netlists and sign-off's extracted parasitics
+FLAT_PART_NETLIST    ?= build/mpa_part/results/asap7/mpa_part/base/6_final.v
+FLAT_TOP_NETLIST     ?= build/mpa_top/results/asap7/mpa_top/base/6_final.v
+FLAT_PART_PARASITICS ?= build/signoff/mpa_part/parasitics
+FLAT_TOP_PARASITICS  ?= build/signoff/mpa_top/parasitics
+FLAT_MODES           ?= func shift
+FLAT_CORNERS         ?= SS FF
+FLAT_THREADS         ?= 4
+FLAT_JOBS            ?= 1
+FLAT_UNANNOTATED_MAX ?= 10
+
+FLAT_RUN = FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+           FLAT_PART_PARASITICS=$(FLAT_PART_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+           FLAT_THREADS=$(FLAT_THREADS) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) checks/flat_timing.sh
+
+# Targets: both routed databases and the flat run's clock figures
+TARGETS_PART_DB ?= build/mpa_part/results/asap7/mpa_part/base/6_final.odb
+TARGETS_TOP_DB  ?= build/mpa_top/results/asap7/mpa_top/base/6_final.odb
+TARGETS_FLAT    ?= $(CHECKS_OUT)/flat_func_SS.txt
+
+TARGETS_RUN = openroad -python -exit -no_splash -threads 1 checks/targets.py
+
+# Development inputs: netlists and placement-estimated SPEF from placed or
+# clock-tree databases, in sign-off's folder layout under CHECKS_DEV
+CHECKS_DEV    = $(CHECKS_OUT)/dev
+DEV_PART_DB  ?= build/mpa_part/results/asap7/mpa_part/base/3_place.odb
+DEV_TOP_DB   ?= build/mpa_top/results/asap7/mpa_top/base/3_place.odb
+DEV_VIEWS    ?= build/mpa_part/views
+DEV_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DEV_SS_LIBS   = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                  $(firstword $(sort $(wildcard $(DEV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+
+.PHONY: flat-timing flat-timing-bad targets targets-bad flat-dev
+
+flat-timing:
+	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) FLAT_OUT=$(CHECKS_OUT) $(FLAT_RUN)
+
+# Two bad inputs made here, each of which must stop the run (status 2) with
+# its own message: a partition SPEF that is missing, and one with every other
+# net taken out.
+flat-timing-bad:
+	rm -rf $(CHECKS_OUT)/bad_flat
+	mkdir -p $(CHECKS_OUT)/bad_flat/thin
+	@test -s $(FLAT_PART_PARASITICS)/SS.spef || { echo "no $(FLAT_PART_PARASITICS)/SS.spef to make the bad input from"; exit 1; }
+	FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(CHECKS_OUT)/bad_flat/missing FLAT_PART_PARASITICS=$(CHECKS_OUT)/bad_flat/none \
+	  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  checks/flat_timing.sh > $(CHECKS_OUT)/bad_flat/missing.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/bad_flat/missing.txt; \
+	  test $$status -eq 2 && grep -q '^FLAT ERROR: missing SPEF .*/none/SS.spef' $(CHECKS_OUT)/bad_flat/missing.txt
+	awk '/^\*D_NET/ { net++; skip = net % 2 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(FLAT_PART_PARASITICS)/SS.spef > $(CHECKS_OUT)/bad_flat/thin/SS.spef
+	FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(CHECKS_OUT)/bad_flat/thin_run FLAT_PART_PARASITICS=$(CHECKS_OUT)/bad_flat/thin \
+	  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  FLAT_THREADS=$(FLAT_THREADS) checks/flat_timing.sh > $(CHECKS_OUT)/bad_flat/thin.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/bad_flat/thin.txt; \
+	  test $$status -eq 2 && grep -q '^ERROR func SS: [0-9]* loaded nets have no parasitics' $(CHECKS_OUT)/bad_flat/thin.txt
+	@echo "flat-timing-bad: both bad inputs were refused"
+
+targets:
+	TARGETS_PART_DB=$(TARGETS_PART_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) TARGETS_FLAT=$(TARGETS_FLAT) \
+	  TARGETS_OUT=$(CHECKS_OUT)/targets.txt $(TARGETS_RUN)
+
+# Two bad inputs: the top with u_part0 moved 10 um west, which widens its
+# channel to 14.3 um, against a made-up flat report with balanced clocks
+# (a MISS, status 1), and the same report without u_part3's figures, which
+# must stop the run (status 2).
+targets-bad:
+	rm -rf $(CHECKS_OUT)/bad_targets
+	mkdir -p $(CHECKS_OUT)/bad_targets
+	for clock in clk_core clk_ring; do \
+	  for k in 0 1 2 3 4 5 6 7; do \
+	    echo "CLOCK $$clock pin u_part$$k 300.0"; echo "CLOCK $$clock mean u_part$$k 400.0 1000"; \
+	  done; echo "CLOCK $$clock mean top 400.0 1000"; \
+	done > $(CHECKS_OUT)/bad_targets/flat_balanced.txt
+	grep -v ' u_part3 ' $(CHECKS_OUT)/bad_targets/flat_balanced.txt > $(CHECKS_OUT)/bad_targets/flat_partial.txt
+	openroad -exit -no_init -no_splash -threads 1 <(echo 'read_db $(TARGETS_TOP_DB); \
+	  set inst [[ord::get_db_block] findInst u_part0]; lassign [$$inst getLocation] x y; \
+	  set status [$$inst getPlacementStatus]; $$inst setPlacementStatus PLACED; \
+	  $$inst setLocation [expr {$$x - 10 * [[ord::get_db_block] getDbUnitsPerMicron]}] $$y; $$inst setPlacementStatus $$status; \
+	  write_db $(CHECKS_OUT)/bad_targets/top_moved.odb') > $(CHECKS_OUT)/bad_targets/move.log 2>&1
+	TARGETS_PART_DB=$(TARGETS_PART_DB) TARGETS_TOP_DB=$(CHECKS_OUT)/bad_targets/top_moved.odb \
+	  TARGETS_FLAT=$(CHECKS_OUT)/bad_targets/flat_balanced.txt TARGETS_OUT=$(CHECKS_OUT)/bad_targets/moved.txt \
+	  $(TARGETS_RUN) > $(CHECKS_OUT)/bad_targets/moved.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/bad_targets/moved.log; \
+	  test $$status -eq 1 && grep -q '^TARGETS MISS: channel u_part0 to u_part1: 14.32 um' $(CHECKS_OUT)/bad_targets/moved.log
+	TARGETS_PART_DB=$(TARGETS_PART_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
+	  TARGETS_FLAT=$(CHECKS_OUT)/bad_targets/flat_partial.txt TARGETS_OUT=$(CHECKS_OUT)/bad_targets/partial.txt \
+	  $(TARGETS_RUN) > $(CHECKS_OUT)/bad_targets/partial.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/bad_targets/partial.log; \
+	  test $$status -eq 2 && grep -q '^TARGETS ERROR: no clk_core figure for u_part3' $(CHECKS_OUT)/bad_targets/partial.log
+	@echo "targets-bad: the moved partition missed and the partial report was refused"
+
+# Development inputs; the SS file stands in for FF too.
+flat-dev:
+	DEV_LIBS="$(DEV_SS_LIBS) $(DEV_LIB_DIR)/fakeregfile_64x64.lib $(DEV_LIB_DIR)/fakeregfile_128x64.lib" \
+	  DEV_DB=$(DEV_PART_DB) DEV_NETLIST=$(CHECKS_DEV)/mpa_part/6_final.v \
+	  DEV_SPEF_DIR=$(CHECKS_DEV)/signoff/mpa_part/parasitics \
+	  openroad -exit -no_init -no_splash -threads 4 checks/flat_dev_inputs.tcl
+	DEV_LIBS="$(DEV_SS_LIBS) $(DEV_VIEWS)/mpa_part_ss.lib" \
+	  DEV_DB=$(DEV_TOP_DB) DEV_NETLIST=$(CHECKS_DEV)/mpa_top/6_final.v \
+	  DEV_SPEF_DIR=$(CHECKS_DEV)/signoff/mpa_top/parasitics \
+	  openroad -exit -no_init -no_splash -threads 4 checks/flat_dev_inputs.tcl
