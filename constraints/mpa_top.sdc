@@ -106,6 +106,10 @@ if {$mode eq "flow"} {
     # columns would only draw repair.
     set_multicycle_path 10 -setup -from [get_ports scan_en]
     set_multicycle_path 9 -hold -from [get_ports scan_en]
+    # Its budget counts from clk_core, so its paths to the ring's scan flops
+    # and clock gate would be timed across the asynchronous clocks. Sign-off's
+    # shift mode times them at the common 10 ns.
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
 }
 
 # Ring to core bridge

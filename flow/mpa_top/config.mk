@@ -70,6 +70,7 @@ export POST_FLOORPLAN_TCL     = $(TOP_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS      = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring
 export SCAN_MAX_LENGTH        = 1500
+export SCAN_START_NEAR_PORT   = 1
 
 # Clock tree for the top's registers; the partitions' clock pins get their
 # own trunk, balanced against the partition's latency, and timing repair runs

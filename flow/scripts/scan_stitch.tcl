@@ -133,6 +133,21 @@ proc scan_stitch::run {} {
             set in_net [odb::dbNet_create $block "scan_in\[$k\]"]
             $in_port connect $in_net
         }
+        # With SCAN_START_NEAR_PORT, the chain starts at whichever end lies
+        # nearer its scan_in port: at the top the ports are on the west edge
+        # and a chain may lie at the east end.
+        set port_box [$in_port getBBox]
+        set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+        set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        lassign [centre [lindex $chain 0]] x0 y0
+        lassign [centre [lindex $chain end]] x1 y1
+        if {[info exists ::env(SCAN_START_NEAR_PORT)] && $::env(SCAN_START_NEAR_PORT) &&
+            abs($x1 - $port_x) + abs($y1 - $port_y) < abs($x0 - $port_x) + abs($y0 - $port_y)} {
+            set chain [lreverse $chain]
+            if {[string match */stage1* [[lindex $chain end] getName]]} {
+                set chain [lreverse $chain]
+            }
+        }
         set previous $in_net
         set position 0
         foreach inst $chain {
