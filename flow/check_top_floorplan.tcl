@@ -108,6 +108,10 @@ proc pin_rule {name columns} {
     if {[regexp {^(setup_|ring_out|scan_out)} $name]} {
         return [list east ""]
     }
+    # The top's own chains start beside the output FIFO.
+    if {[regexp {^scan_in\[(\d+)\]$} $name -> bit] && $bit < 8} {
+        return [list east ""]
+    }
     if {[regexp {^(disp_|ring_in|clk_|rst_|scan_en|scan_in)} $name]} {
         return [list west ""]
     }

@@ -4,7 +4,8 @@
 # the 40 um east end over 185 um of height; no slice is then more than
 # 100 um from the spine, which the merge path must cross to reach it. From
 # south to north: the lower half of setup_data, then the handshake, ring and
-# scan outputs at the spine, then the upper half of setup_data.
+# scan outputs and the top's own eight scan inputs at the spine, then the
+# upper half of setup_data.
 set span 200.0
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -19,6 +20,9 @@ for {set bit 0} {$bit < $half} {incr bit} {
 lappend names setup_valid setup_ready
 foreach port [concat [get_ports {ring_out[*]}] [get_ports {scan_out[*]}]] {
     lappend names [get_full_name $port]
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend names "scan_in\[$chain\]"
 }
 for {set bit $half} {$bit < $data} {incr bit} {
     lappend names "setup_data\[$bit\]"
