@@ -5,8 +5,9 @@ Each run that decided something has a folder here with its picture and report
 excerpts, and a record below. Figures come from the flow's own reports
 (reports/asap7/NAME/base/) at 4 threads. Every timing figure is at the SS corner
 with ideal clocks and placement parasitics, and rests on the fakeregfile macros'
-typical-only view with a 10% derate, so it is an estimate. Scan flops are not
-inserted yet.
+typical-only view with a 10% derate, so it is an estimate. From part_place_6
+on, every flop is a scan flop, the flow runs at 8 threads for the partition
+and 4 for the top, and figures after the tree use propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,51 @@ inserted yet.
      - 61, on M6 (trial global route)
      - not routed
      - die 631.2 x 285.1 um (2.21:1)
+   * - part_place_6
+     - ``mpa_part``
+     - detailed placement with scan
+     - -575.0 (``scan_en``; fixed in the SDC)
+     - -265.48
+     - -10.2 (before the tree)
+     - not routed
+     - not routed
+     - die 147.312 x 122.04 um, 50.7%
+   * - part_cts_3
+     - ``mpa_part``
+     - clock tree, setup and hold repair
+     - -39.4
+     - -9.23
+     - +8.9 (10 ps margin asked)
+     - not routed
+     - not routed
+     - 35,886 cells, 54.6%
+   * - part_grt_1
+     - ``mpa_part``
+     - global route and repair
+     - -103.4
+     - -14.96
+     - +10.0
+     - 0
+     - not routed
+     - 37,012 cells, 55.3%, SLVT 4.8%
+   * - top_place_3
+     - ``mpa_top``
+     - detailed placement with scan, trial global route
+     - -62.0
+     - -0.68
+     - +3.2 (before the tree)
+     - trial route only
+     - not routed
+     - die 658.8 x 295.9 um (2.23:1)
+   * - top_cts_1
+     - ``mpa_top``
+     - clock tree, partition trunk, setup and hold repair
+     - -129.7
+     - -362.65
+     - +9.7
+     - not routed
+     - not routed
+     - 2,046 hold buffers, 46 trunk and delay buffers
 
 part_place_1: first placement of the real partition
 ---------------------------------------------------
@@ -327,3 +373,143 @@ take two or three buffers each. The step took 2 minutes 39 seconds at 4
 threads. Scan is still not inserted, and the run was made in a separate flow
 variant on the same placed database, so it is a trial of the hooks ahead of the
 first full pass.
+
+part_place_6: scan flops and a larger partition
+------------------------------------------------
+
+Scan insertion swaps every DFFHQN for the SDFH of the same drive after the
+floorplan and stitches the chains by location after global placement
+(flow/scripts/scan_swap.tcl and scan_stitch.tcl): five chains of 1,025 flops
+on ``clk_core`` and one of 40 on ``clk_ring``. OpenROAD's own scan_replace finds
+no scan twin for DFFHQN in this kit (DFT-0002 on every flop), hence the swap by
+odb. The scan flop is 1.35 um wide against 1.08 um, and the first placement
+with scan on the old outline reached 57.1%. The core grew to 145.152 x 117.72
+um (die 147.312 x 122.04 um), and the placement is at 50.7%.
+
+Two faults of the first scan runs decided the rest of the flow:
+
+- The swap replaces every flop after the SDC has been read, so the crossing
+  bounds that named synchronizer and snapshot registers lost their endpoints.
+  The flow then wrote them back with only their clock, for example
+  ``set_false_path -hold -from [get_clocks {clk_core}]``, which removes every
+  hold check of the clock. The project's SDC now takes the place of the written
+  one after the floorplan, and flow/check_sdc_exceptions.py fails a written SDC
+  with such an exception (it rejects tests/cases/sdc_lost_endpoint.sdc).
+- ``scan_en`` now reaches 5,165 SE pins, and with its 400 ps func budget the
+  placed WNS was -575 ps on its tree. The flow SDC gives it ten cycles, as the
+  top's already did, and does not time it into the ring domain, where its
+  budget would be read across the asynchronous clocks (hold -36.8 ns in the
+  first tree). Both lines are flow-only; sign-off's modes hold ``scan_en``
+  constant or run at 10 ns.
+
+part_cts_3: the partition's tree with scan
+------------------------------------------
+
+The macros' clock pins come off the tree and go back on register leaves
+(part_cts_1), and the SDC is read again for repair at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part_cts_1 (no scan)
+     - part_cts_3
+   * - setup WNS / TNS after repair
+     - -24.1 ps / -0.65 ns
+     - -39.4 ps / -9.23 ns
+   * - hold WNS after repair
+     - +8.6 ps
+     - +8.9 ps
+   * - hold buffers
+     - 3,148
+     - 5,482
+   * - cells (SLVT)
+     - 32,854 (3.6%)
+     - 35,886 (4.1%)
+   * - utilization
+     - 56.2%
+     - 54.6%
+
+The extra hold buffers are the chains: each QN drives the next SI directly,
+and the skew between neighbouring leaves is larger than the scan flop's hold.
+The mean clock arrival at the registers is 238.6 ps at SS, 187.7 at TT and
+159.7 at FF (from the views, one corner a session). The worst setup paths are
+the ``pair_data`` outputs, from a send-flag copy through its NOR gate and port
+buffer::
+
+    g_gate[34].copy CLK 287.2 (21 ps after the mean), QN 69.5, BUFx6f 29.0,
+    BUFx6f 29.7, NOR2 10.5, port buffer 29.7: arrival 456.4, required 417.0
+
+part_grt_1: global route
+------------------------
+
+Global routing finished without overflow (M2 38%, M3 44%, M4 to M6 30 to 34%)
+after 15 extra iterations. On global-route parasitics the ``pair_data``
+outputs read worse: repair took the WNS to -103.4 ps on ``pair_data[799]``
+(847 endpoints, TNS -14.96 ns) and added 1,078 hold buffers. The first pass of
+detailed routing left 17,287 violations, mostly M2 end-of-line keep-out
+(3,948), shorts (1,580) and M3 spacing (1,629).
+
+top_place_3 and top_cts_1: the top with scan and its clock tree
+--------------------------------------------------------------
+
+The top's own eight chains (955 or 956 flops on ``clk_core``, 33 on
+``clk_ring``) lie mostly in the output FIFO at the east end, and with their
+``scan_in`` pins on the west edge chain 0 missed by 164.5 ps at placement
+across 600 um of spine. The top's own ``scan_in[7:0]`` are now on the east
+edge beside ``scan_out``, and a chain starts at its end nearer the port. The
+placed top is 658.8 x 295.9 um, 2.23:1, with channels of 4.32 um and 23,425
+cells of its own; placed WNS -62.0 ps, on the spine from the west column.
+
+The tree builder would balance the partitions' clock pins with the top's
+registers, which puts every partition register a whole partition tree
+(238.6 ps at SS) late. The partitions' pins come off the tree before it is
+built and get a trunk of their own (flow/scripts/top_cts_*.tcl): a head buffer
+at the port, repeaters every 120 um, and an H-tree over the four columns whose
+last level drives the north and south pin of a column. The early side is then
+delayed one buffer at a time until the partition registers (pin arrival plus
+the partition's latency) and the top's registers agree::
+
+    clk_core round 0: partition pins 396.1 + inside 238.6 against the top's registers 480.3, offset 154.4 ps
+    clk_core round 8: partition pins 394.3 + inside 238.6 against the top's registers 627.9, offset 4.9 ps
+    clk_ring round 18: partition pins 334.5 + inside 52.9 against the top's registers 387.3, offset 0.2 ps
+
+The partition's latency came from views of its clock-tree database
+(part_cts_3), not of the routed one, so the balance is an estimate until the
+views are written again.
+
+After repair the top reads WNS -129.7 ps and TNS -362.65 ns, hold +9.7 ps with
+2,046 hold buffers. The failing endpoints, by path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - endpoints
+     - worst (ps)
+   * - ``u_part0`` / ``u_part4`` ``pair_data`` into the output FIFO
+     - 2,991 / 2,930
+     - -119.3 / -118.9
+   * - ``setup_ready`` into the FIFO's clock gates
+     - 71
+     - -129.7
+   * - ``disp_ready`` into the release queue
+     - 60
+     - -104.5
+   * - ``scan_in`` and ``scan_out`` through the partitions (func budgets)
+     - 4 or 5 a partition
+     - -113.2
+   * - FIFO to ``pair_stop`` of ``u_part0`` / ``u_part4``
+     - 1 / 1
+     - -48.2 / -43.7
+   * - reset distribution to ``rst_core_n``
+     - 1 a partition
+     - -15.8
+
+Two causes stand out. The trunk and the top's tree share only the port, so the
+5% derates act on about 630 ps of unshared latency on each side of every
+partition-to-top path, about 60 ps; a trunk that branches from the top's tree
+root would share half of it. The clock gates sit near the root of the top's
+tree, 171 ps ahead of the registers' mean arrival against which
+``setup_ready``'s budget counts. Global routing ran without its own repair for
+this pass.

@@ -83,6 +83,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing and finishing. The partitions' GDS is merged into the top's.
+# Global routing does no repair of its own: setup and hold were repaired after
+# the tree, and what remains there (the west columns' spine into the output
+# FIFO, the clock gates behind setup_ready) is structural, which a repair on
+# thousands of endpoints at global route would not change (runs/top_cts_1).
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS    = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
