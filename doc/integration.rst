@@ -8,8 +8,9 @@ every port and register, and doc/plan.rst gives the design and its budgets.
 Status
 ------
 
-The block is placed at both levels but not yet routed or signed off. The
-figures here come from the placed runs in runs/README.rst and are estimates.
+The block has scan and a clock tree at both levels; the partition is being
+routed and the top is not routed yet, and neither is signed off. The figures
+here come from the runs in runs/README.rst and are estimates.
 signoff/pending lists what is open.
 
 Outline and pins
@@ -21,7 +22,7 @@ Outline and pins
    * - item
      - value
    * - die
-     - 631.2 x 285.1 um (runs/top_place_2)
+     - 658.8 x 295.9 um (runs/top_place_3)
    * - signal layers
      - M2 to M7; the partitions use M2 to M6
    * - power
@@ -31,10 +32,10 @@ Outline and pins
    * - south edge
      - ``ms_*`` of cores 4 to 7, each over its partition
    * - east edge
-     - ``setup_*``, ``ring_out``, ``scan_out``
+     - ``setup_*``, ``ring_out``, ``scan_out``, ``scan_in[7:0]``
    * - west edge
      - ``disp_*``, ``ring_in``, ``clk_core``, ``clk_ring``, ``rst_core_n``,
-       ``rst_ring_n``, ``scan_en``, ``scan_in``
+       ``rst_ring_n``, ``scan_en``, ``scan_in[55:8]``
 
 Place the setup unit's receiving registers close to the east edge: the setup
 link leaves the block only 311 ps of the 889 ps period, and its budget counts
@@ -62,13 +63,21 @@ Scan
 The block has 56 scan chains (eight of the top's own, six for each partition),
 at most 1,500 flops each, shifted at 100 MHz with ``scan_en`` high.
 ``scan_en`` is also the test enable of every clock gate, so it must be low in
-functional operation. Chains are declared but not yet stitched.
+functional operation. Chains 0 to 6 of the top are on ``clk_core`` and chain
+7 on ``clk_ring``; chain 8 + 6p + k is chain k of partition p, whose chains 0
+to 4 are on ``clk_core`` and chain 5 on ``clk_ring``. Every stage of a chain
+inverts (the scan flop has only an inverted output), so a chain of odd length
+delivers its input inverted. The chain lists are written to
+reports/.../scan_chains.txt of each level's build.
 
 Hand-off views
 --------------
 
 ``make part-abstract`` writes the partition's abstract LEF and its SS, TT and
 FF timing models into build/mpa_part/views/, each corner in a session of its
-own. Today they come from the placed partition and carry no clock tree; they
-will be written again from the routed partition. The block's GDS, LEF, timing
-models, final netlist, SPEF and SDC follow with the first routed run.
+own and from an SDC without ``set_driving_cell``, together with the mean clock
+latency at its registers for each corner. From the routed partition it also
+copies the GDS, final netlist, SPEF and SDC there. The top's clock trunk is
+balanced against that latency, so the views must come from the same partition
+database as the top's tree. The block's own GDS, netlist and SPEF follow from
+``make top-final``.

@@ -429,24 +429,59 @@ own logic came to 16,635 cells at its first synthesis, with 6,724 flops, 6,464
 of them in the output FIFO. Eight partitions therefore give 8 x 26,292 +
 16,635 = 226,971 cells at synthesis, against the planned 222,000; seven would
 give about 201,000 and six about 174,000, and only eight give the 144 macros,
-so ``PARTITIONS`` stays at 8. Placement adds buffers: the placed partition
-holds 28,534 cells (runs/part_place_4) and the placed top 22,592 of its own
-(runs/top_place_2), 250,864 in all before taps. The top is over the
+so ``PARTITIONS`` stays at 8. Placement adds buffers and scan: the placed
+partition holds 28,928 cells (runs/part_place_6) and the placed top 23,425 of
+its own (runs/top_place_3), 254,849 in all before taps. The tree and hold
+repair add more (37,012 cells in the partition at global route). The top is over the
 requirements' estimate of 14,000 because of the FIFO, as the plan expected.
 
-The partition's die is 140.4 x 116.64 um and its core 138.24 x 112.32 um, sized
-from the placed area at 52% utilization; placed, it is at 53.0% with cells,
-macros and taps counted. The width follows from the block's 2.2:1 outline. A
-first, nearly square outline (126.1 x 129.6 um) made the block 1.85:1, so the
+With scan, the partition's die is 147.312 x 122.04 um and its core 145.152 x
+117.72 um, sized from the placed area with scan flops at 52% utilization;
+placed, it is at 50.7% (runs/part_place_6), and at 55.3% after the tree, hold
+repair and global route (runs/part_grt_1). The scan flop is a quarter wider
+than the plain flop, which took the earlier 140.4 x 116.64 um outline from
+53.0% to 57.1%. The width follows from the block's 2.2:1 outline. A first,
+nearly square outline (126.1 x 129.6 um) made the block 1.85:1, so the
 primitive store moved from above the bank rows into the middle of the north
 bank row, still flush with the outer edge (runs/part_place_4).
+
+Scan
+~~~~
+
+Every flop becomes an SDFH scan flop after the floorplan, and the chains are
+stitched by location after global placement. The partition has five chains
+of 1,025 flops on ``clk_core`` and one of 40 on ``clk_ring``; the top's own
+flops form seven chains of 955 or 956 on ``clk_core`` and one of 33 on
+``clk_ring``, and its other 48 scan ports pass straight through to the
+partitions. No chain ends on a synchronizer's first stage. The scan flop has
+only an inverted output, so every stage of a chain inverts. The top's own
+``scan_in[7:0]`` sit on the east edge beside ``scan_out``, since most of their
+flops are in the output FIFO.
+
+Clocks as built
+~~~~~~~~~~~~~~~
+
+Inside the partition the register-file macros' clock pins are taken off the
+tree before it is built and hung on register leaves after it, so the macros
+are clocked with their address registers. The mean clock arrival at the
+partition's registers is 238.6 ps at SS (runs/part_cts_3).
+
+At the top the partitions' clock pins are kept off the top's tree. They are
+driven by a trunk of their own, an H-tree over the four columns, and the
+side that arrives early is delayed until the partition registers (pin arrival
+plus the partition's own latency) and the top's registers agree within one
+buffer. In runs/top_cts_1 the pins see 394.5 ps and the top's registers
+631.4 ps at SS, against a partition latency of 238.6 ps. The two trees share
+only the port, which costs the spine paths the derates on about 630 ps of
+unshared latency; branching the trunk from the top tree's root is the next
+step.
 
 Top floorplan as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 631.2 x 285.1 um, 2.21:1. The partitions' west edges are at
-x = 14.256, 158.976, 303.696 and 448.416 um, the lower row mirrored about the x
-axis. The west end is about 12 um wide and the east end, which holds the output
+The die is 658.8 x 295.9 um, 2.23:1 (runs/top_place_3), with the partitions
+in four columns 151.632 um apart, the lower row mirrored about the x axis.
+The west end is about 12 um wide and the east end, which holds the output
 FIFO, about 40 um. The north
 and south strips for the ``ms_`` port buffers are 4.32 um (16 rows).
 

@@ -9,43 +9,45 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/top_place_2/top_place.png" width="600" alt="placed top">
+<img src="runs/top_place_3/top_place.png" width="600" alt="placed top">
 
 The placed top: eight partitions in two rows, the lower row mirrored, the
 spine between them and the output FIFO at the east end against the setup pins.
-runs/part_place_4 shows a placed partition.
+runs/part_place_6 shows a placed partition.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on their
-designed floorplans (`PARTITIONS` = 8), and a first clock tree of the
-partition has been built and repaired; scan insertion, the top's tree,
-routing and the full sign-off run are the next work, and signoff/pending lists
-every open item with its figure. The RTL is not frozen yet.
+The design is **not signed off**, and the sign-off command has not yet had a
+full run at either level. Both levels have scan inserted and stitched, and a
+clock tree with setup and hold repair; the partition has a global route and is
+in detailed routing, the top has its tree and a partition clock trunk balanced
+against the partition's latency. signoff/pending lists every open item with its
+figure. The RTL is not frozen.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.630 | bench `+test=workload` |
 | vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 | cycle model, `make model-cycle` |
 | primitive read to `setup_data` | at most 9 cycles | 7; idle-engine rule held with 1 cycle to spare | bench `+test=latency` |
-| partition cells | about 26,000 | 26,292 synthesized, 28,534 placed | part_place_4 |
-| top's own cells | about 14,000 | 18,356 synthesized, 22,592 placed (open) | top_place_2 |
-| cells in all | about 222,000 | 226,971 at first synthesis, 250,864 placed | part_place_4, top_place_2 |
+| partition cells | about 26,000 | 26,292 synthesized, 28,928 placed with scan, 37,012 after the tree and global route | part_place_6, part_grt_1 |
+| top's own cells | about 14,000 | 18,356 synthesized, 23,425 placed with scan (open) | top_place_3 |
+| cells in all | about 222,000 | 254,849 placed with scan (8 x 28,928 + 23,425) | part_place_6, top_place_3 |
 | macros | 144 | 144 (8 x 18) | RTL |
-| partition utilization | 52% | 53.0% placed | part_place_4 |
-| block aspect | about 2.2:1 | 2.21:1 (631.2 x 285.1 um) | top_place_2 |
-| channels between partitions | at most 12 um | 4.32 um | top_place_2 |
-| placed setup slack at SS, partition | within about 5% of 889 ps | -42.1 ps (4.7%) | part_place_4 |
-| partition after clock tree and repair, SS / FF | | setup -24.1 ps, hold +8.6 ps, 3,148 hold buffers | part_cts_1 |
-| placed setup slack at SS, top | | +16.5 ps; -20.5 ps and 61 overflows (M6) at a trial global route | top_place_2 |
-| SLVT share | at most 28% | 0.0% (no repair yet) | part_place_4 |
+| partition utilization | 52% | 50.7% placed, 55.3% after the tree and global route | part_place_6, part_grt_1 |
+| block aspect | about 2.2:1 | 2.23:1 (658.8 x 295.9 um) | top_place_3 |
+| channels between partitions | at most 12 um | 4.32 um | top_place_3 |
+| scan chains | at most 1,500 flops each | partition 5 x 1,025 and 40; top 955 or 956 (7 chains) and 33 | part_place_6, top_place_3 |
+| setup at SS, partition | 0 | -103.4 ps on the `pair_data` outputs, at global route (open) | part_grt_1 |
+| hold at FF, partition | 0 | +10.0 ps at global route | part_grt_1 |
+| setup at SS, top | 0 | -129.7 ps after the tree, TNS -362.65 ns (open) | top_cts_1 |
+| hold at FF, top | 0 | +9.7 ps after the tree | top_cts_1 |
+| SLVT share | at most 28% | 4.8% (partition) | part_grt_1 |
 | static IR drop, partition | 1.0% | 0.80% (estimate on the first outline) | part_place_1 |
-| coverage | 90% lines and branches | 99.5% lines, 99.6% branches | signoff coverage at the top |
+| coverage | 90% lines and branches | 99.5% lines, 99.6% branches | signoff coverage at the top, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at the top |
-| scan chains | at most 1,500 flops each | not inserted yet | |
 | sign-off | SIGNOFF PASS | `--early` passes at both levels; no full run | |
 
-All timing figures are at placement with ideal clocks and rest on the
+Timing figures before routing use estimated parasitics and rest on the
 fakeregfile macros' typical-only view with a 10% derate, so they are
 estimates. runs/README.rst has the record of each run.
 
@@ -61,15 +63,31 @@ estimates. runs/README.rst has the record of each run.
 
     make test
 
-runs tests/ci.sh: the specification and bench checks of both levels, the
-mutation check, the partition's flow through placement with its floorplan rules,
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist, and the floorplan rule scripts on bad inputs. It ends with
-`N passed, M failed`.
+runs tests/ci.sh: the specification and bench checks of both levels, coverage
+and the mutation check, the partition's flow through placement (scan included)
+with its floorplan, scan-chain and SDC rules, `signoff run --early` on the
+placed partition and on the top's synthesized netlist, and the rule scripts on
+bad inputs. It ends with `N passed, M failed`.
 
 Other targets: `make bench` (the twelve bench runs), `make model` (cycle model
-and Murphi models), `make part-synth part-floorplan part-place part-cts`,
-`make part-abstract top-synth top-floorplan top-place`.
+and Murphi models), the partition's flow `make part-synth part-floorplan
+part-place part-cts part-grt part-route part-final`, its views `make
+part-abstract` (abstract LEF, SS, TT and FF timing models, netlist, SPEF and
+GDS in build/mpa_part/views, one corner a session), and the top's flow `make
+top-synth top-floorplan top-place top-bumps top-cts top-grt top-route
+top-final`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the partition and then on the top, and runs the project's
+own scripts for what the command does not check: the scan shift simulation
+through every chain (`make check-scan-part check-scan-top`), the four-state
+reset simulation in Icarus (`make check-reset-part check-reset-top`), flat
+timing across both levels with every partition instance's SPEF (`make
+flat-timing`) and the targets script (`make targets`: SLVT share, partition
+utilization, channels and aspect, clock at the partition pins, cell and macro
+counts). Each of these has a bad-input run that must fail (`make
+check-scan-bad check-reset-bad flat-timing-bad targets-bad`). It takes hours
+and runs outside CI.
 
 ## Layout of the repository
 
@@ -80,7 +98,8 @@ and Murphi models), `make part-synth part-floorplan part-place part-cts`,
 | tests/ | bench and CI scripts, unit benches, workloads in `tests/cases/` |
 | model/ | cycle model and Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | ORFS configurations, hooks and floorplan rule checks |
+| flow/ | ORFS configurations, hooks, scan insertion and the floorplan, scan and SDC rule checks |
+| checks/ | the project's own sign-off scripts: scan shift, reset simulation, flat timing, targets |
 | signoff/ | sign-off configurations and the open items |
 | doc/ | plan, interface specification, design review |
 | runs/ | run records, pictures and report excerpts |
