@@ -129,6 +129,15 @@ and 4 for the top, and figures after the tree use propagated clocks.
      - not routed
      - not routed
      - 2,046 hold buffers, 46 trunk and delay buffers
+   * - part_route_1
+     - ``mpa_part``
+     - detailed route, fill, GDS; full sign-off run
+     - -359.6 (sign-off, SS)
+     - -18.80 (sign-off, SS)
+     - -18.2 (sign-off, FF)
+     - 0
+     - 0 router violations; stock-deck markers only
+     - 37,012 cells, 55.3%
 
 part_place_1: first placement of the real partition
 ---------------------------------------------------
@@ -513,3 +522,37 @@ root would share half of it. The clock gates sit near the root of the top's
 tree, 171 ps ahead of the registers' mean arrival against which
 ``setup_ready``'s budget counts. Global routing ran without its own repair for
 this pass.
+
+part_route_1: the partition routed, and its first full sign-off run
+-------------------------------------------------------------------
+
+Detailed routing of part_grt_1 reached 0 violations after five optimization
+passes (17,287, 3,813, 3,216, 205, 20, 0) in 56 minutes at 8 threads, and
+fill, the final report and the GDS followed. ``signoff run`` then ran every
+check (runs/part_route_1/signoff_summary.txt): placement, grid, routing,
+antenna, macros, DRC (stock-deck markers only), LVS, corners, parasitics,
+bench, coverage and mutants pass. It found three faults of the flow, which
+decide the next partition run:
+
+- Every gate-level bench run fails on the final netlist (the synthesized one
+  passes), and equivalence shows 26 macro clock pins that differ. The
+  clock-tree hook hung every macro clock pin on the nearest ungated register
+  leaf, also the pins that the RTL clocks through a read or write clock gate.
+  The hook now searches leaves only below each pin's own net, through the
+  tree's buffers and never through a gate, and gives each pin a buffer of its
+  own, since the macro pins on register leaves also broke the clock slew limit
+  (171 ps at TT against 60).
+- Setup at SS is -359.6 ps on 315 endpoints inside the partition, on nets that
+  detailed routing made longer than global routing estimated (a BUFx2 driving
+  25 fF with 263 ps), and 145 pins break the 320 ps slew limit. Repair before
+  routing now keeps 30% slew and 20% capacitance margin.
+- The ``pair_data`` outputs miss by 98.0 ps, and the port registers' skew is
+  76.6 ps against 44.45: the send flag and its copies sit 60 to 80 ps after
+  the mean clock arrival from which the port budget counts. After the tree
+  they now move to nets of the ungated tree that arrive 10 to 40 ps before the
+  mean (flow/scripts/part_cts_post.tcl, 96 registers in a trial on part_cts_3).
+
+Hold at FF missed by 18.2 ps on 16 macro write-data inputs, which the flow had
+repaired to its 10 ps margin; the margin is now 20 ps. ``scan_in[4]`` reached
+its chain without a port buffer, since the port had no load when the flow
+buffered the ports; scan stitching now puts a buffer at each ``scan_in``.

@@ -83,15 +83,24 @@ export PART_RECORD_REGISTERS  = u_unpack/record_data*
 # go onto register leaves after it; timing repair then runs in the POST hook
 # with the SDC read again for the built tree.
 export PRE_CTS_TCL            = $(PART_HOOKS)/part_cts_pre.tcl
+export PART_EARLY_REGISTERS   = u_vertex_path/u_pair_out/sending* u_vertex_path/u_pair_out/g_gate* u_vertex_path/u_pair_out/sideband*
 export POST_CTS_TCL           = $(PART_HOOKS)/part_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off's extracted FF hold on the macros' write inputs read up to 28 ps
+# below the flow's estimate in the first routed run, hence 20 ps of margin.
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing: antenna repair after global and after detailed routing (the
 # flow's five rounds each), then fill. The stock metric reports are skipped
 # to save time; the project's own reports run after each stage.
 export SKIP_REPORT_METRICS    = 1
+
+# Detailed routing lengthens nets beyond the global route's estimate: in the
+# first routed run 145 pins broke the 320 ps slew limit at SS, so the repair
+# before routing keeps margin on slew and capacitance.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -148,7 +148,14 @@ proc scan_stitch::run {} {
                 set chain [lreverse $chain]
             }
         }
-        set previous $in_net
+        # A buffer beside the port drives the chain, since the port had no
+        # load when the flow buffered the ports.
+        set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$k"]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
+        [$port_buffer findITerm A] connect $in_net
+        [$port_buffer findITerm Y] connect $previous
+        $port_buffer setLocation [$port_box xMin] [$port_box yMin]
+        $port_buffer setPlacementStatus PLACED
         set position 0
         foreach inst $chain {
             set si [$inst findITerm SI]

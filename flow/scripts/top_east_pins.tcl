@@ -1,12 +1,14 @@
-# East edge pins, spread evenly in bit order over 200 um centred on the
+# East edge pins, spread evenly in bit order over 260 um centred on the
 # spine, so that each bit slice of the output FIFO sits beside its pin. The
-# FIFO, its output register and their buffers take about 3,700 um2, half of
-# the 40 um east end over 185 um of height; no slice is then more than
-# 100 um from the spine, which the merge path must cross to reach it. From
+# FIFO, its output register and their buffers take about 3,700 um2 of the
+# 40 um east end; no slice is then more than 130 um from the spine, which the
+# merge path must cross to reach it. Over 200 um, as first built, the slices'
+# rows overflowed global routing by 2 of 16 tracks all along the east end
+# with scan flops in place (runs/top_route_1). From
 # south to north: the lower half of setup_data, then the handshake, ring and
 # scan outputs and the top's own eight scan inputs at the spine, then the
 # upper half of setup_data.
-set span 200.0
+set span 260.0
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
