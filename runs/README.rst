@@ -553,6 +553,8 @@ decide the next partition run:
   mean (flow/scripts/part_cts_post.tcl, 96 registers in a trial on part_cts_3).
 
 Hold at FF missed by 18.2 ps on 16 macro write-data inputs, which the flow had
-repaired to its 10 ps margin; the margin is now 20 ps. ``scan_in[4]`` reached
+repaired to its 10 ps margin. A margin of 20 ps stopped the next tree's hold
+repair at the resizer's buffer limit (RSZ-0060 after 7,006 buffers, mostly on
+the scan chains), so the margin stays at 10 ps and these inputs stay open. ``scan_in[4]`` reached
 its chain without a port buffer, since the port had no load when the flow
 buffered the ports; scan stitching now puts a buffer at each ``scan_in``.

@@ -87,9 +87,10 @@ export PART_EARLY_REGISTERS   = u_vertex_path/u_pair_out/sending* u_vertex_path/
 export POST_CTS_TCL           = $(PART_HOOKS)/part_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-# Sign-off's extracted FF hold on the macros' write inputs read up to 28 ps
-# below the flow's estimate in the first routed run, hence 20 ps of margin.
-export HOLD_SLACK_MARGIN      = 20
+# A margin of 20 ps, asked for the macros' write inputs (28 ps below the
+# flow's estimate at sign-off in part_route_1), stopped hold repair at its
+# buffer limit on the scan chains (RSZ-0060 after 7,006 buffers).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing: antenna repair after global and after detailed routing (the
