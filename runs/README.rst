@@ -138,6 +138,24 @@ and 4 for the top, and figures after the tree use propagated clocks.
      - 0
      - 0 router violations; stock-deck markers only
      - 37,012 cells, 55.3%
+   * - top_place_4
+     - ``mpa_top``
+     - detailed placement, east pins over 260 um
+     - -140.3 (ideal clocks, routed partition views)
+     - -4.96
+     - +0.3 (before the tree)
+     - trial route only
+     - not routed
+     - die 658.8 x 295.9 um (2.23:1)
+   * - top_cts_2
+     - ``mpa_top``
+     - clock tree, partition trunk, setup and hold repair
+     - -191.8
+     - -731.72
+     - -5.3
+     - not routed
+     - not routed
+     - 759 hold buffers, 44 trunk and delay buffers
 
 part_place_1: first placement of the real partition
 ---------------------------------------------------
@@ -558,3 +576,50 @@ repair at the resizer's buffer limit (RSZ-0060 after 7,006 buffers, mostly on
 the scan chains), so the margin stays at 10 ps and these inputs stay open. ``scan_in[4]`` reached
 its chain without a port buffer, since the port had no load when the flow
 buffered the ports; scan stitching now puts a buffer at each ``scan_in``.
+
+top_route_1, top_place_4 and top_cts_2: the east end overflows
+--------------------------------------------------------------
+
+Global routing of top_cts_1 did not converge: after 30 extra iterations it
+dropped the non-default rule of a FIFO clock net and started over. Every
+overflowing cell of its congestion report lies at the east end (x 600 to
+660 um, over the whole height), horizontal, 2 over a capacity of 16: the
+output FIFO's bit slices, which the FIFO script places in the rows of their
+``setup_data`` pins, with the scan flops a quarter wider than before. The run
+was stopped. The east pins now spread over 260 um in place of 200, a quarter
+fewer slices a row, and the top was placed again (top_place_4) on the views
+of the routed partition (part_route_1, latency 219.3 ps at SS).
+
+After the tree (top_cts_2) the partition pins see 399.3 ps and the top's
+registers 617.8 ps. The failing paths are those of top_cts_1, worse by the
+routed views' later ``pair_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - endpoints
+     - worst (ps)
+   * - ``u_part0`` / ``u_part4`` ``pair_data`` into the output FIFO
+     - 3,328 / 3,123
+     - -191.8 / -191.8
+   * - ``setup_ready`` into the FIFO's clock gates
+     - 71
+     - -182.0
+   * - ``u_part4`` ``pair_data`` into the order control
+     - 24
+     - -111.9
+   * - ``disp_ready`` into the release queue
+     - 60
+     - -100.6
+   * - ``scan_in`` and ``scan_out`` through the partitions
+     - 4 or 5 a partition
+     - -154.1
+   * - reset distribution to ``rst_core_n``
+     - 1 a partition
+     - -102.3
+
+The partitions of the other three columns meet on the spine. The west column's
+beat crosses four columns of the spine's OR chain and 600 um to the FIFO in
+the cycle that the partition's own 711 ps budget leaves it; this is a budget
+and pipeline question for the RTL, not one that placement or repair can settle.
