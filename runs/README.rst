@@ -8,6 +8,8 @@ with ideal clocks and placement parasitics, and rests on the fakeregfile macros'
 typical-only view with a 10% derate, so it is an estimate. From part_place_6
 on, every flop is a scan flop, the flow runs at 8 threads for the partition
 and 4 for the top, and figures after the tree use propagated clocks.
+runs/signoff.csv is written by ``signoff run --record`` (the partition's run
+of part_route_1) and holds the figures that the check ``record`` compares.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +158,15 @@ and 4 for the top, and figures after the tree use propagated clocks.
      - not routed
      - not routed
      - 759 hold buffers, 44 trunk and delay buffers
+   * - top_route_2
+     - ``mpa_top``
+     - global route of top_cts_2, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 2,674 cells (fifth extra pass, 5% reserve at the east end); 2,359 cells, 7,303 tracks (fifth pass, overflow allowed)
+     - not routed
+     - die 658.8 x 295.9 um
 
 part_place_1: first placement of the real partition
 ---------------------------------------------------
@@ -623,3 +634,29 @@ The partitions of the other three columns meet on the spine. The west column's
 beat crosses four columns of the spine's OR chain and 600 um to the FIFO in
 the cycle that the partition's own 711 ps budget leaves it; this is a budget
 and pipeline question for the RTL, not one that placement or repair can settle.
+
+top_route_2: the east end still overflows
+-----------------------------------------
+
+With the east pins over 260 um the overflow did not fall; it moved. Two more
+global routes of top_cts_2 were tried and stopped:
+
+- With the east end's routing reserve cut from 25% to 5%
+  (set_global_routing_region_adjustment over x 616.5 to 658.8 um), the fifth
+  extra pass still had 2,674 overflowing cells, almost all horizontal, with a
+  capacity of 14 or 15 tracks against 15 to 20 in use, in the 25 um next to
+  the east edge (x 625 to 650 um) and most of all at 50 to 100 um and 200 to
+  250 um, the outer quarters of the pin span. The region setting was taken
+  out again.
+- Allowed to end with its overflow, the route read 2,359 cells and 7,303
+  tracks over at its fifth extra pass; each pass took three to four minutes,
+  and detailed routing would not have finished inside this session, so the
+  run was stopped.
+
+The placement picture (runs/top_place_3) shows why: the FIFO's 6,464 scan
+flops and 832 output registers are packed into a strip about 12 um wide
+against the east edge, one bit slice a row, while the 30 um between the
+partitions' east edge and that strip stays nearly empty. Every slice's wires
+run along its own row. The next top floorplan spreads the slices over the
+whole east end (two or more columns of slices, or one row pair a bit), and
+widens the end if that is not enough.
