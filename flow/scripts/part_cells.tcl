@@ -10,9 +10,15 @@ set dbu [$block getDefUnits]
 set units {}
 set counts {}
 set areas {}
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
+    # Filler and decap cells count neither as cells nor as used area.
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        incr fill
+        continue
+    }
     set path {}
     foreach part [lrange [split $name /] 0 end-1] {
         if {[llength $path] == 2 || [string first {[} $part] >= 0} {
