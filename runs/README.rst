@@ -140,6 +140,24 @@ of part_route_1) and holds the figures that the check ``record`` compares.
      - 0
      - 0 router violations; stock-deck markers only
      - 37,012 cells, 55.3%
+   * - part_cts_4
+     - ``mpa_part``
+     - clock tree with the macro-pin and launch-register fixes
+     - -52.6
+     - not read
+     - +8.4
+     - not routed
+     - not routed
+     - 5,989 hold buffers
+   * - part_grt_2
+     - ``mpa_part``
+     - global route and repair, stopped
+     - -60.4 (before hold repair)
+     - -11.72
+     - +10.0
+     - 0 before repair; the route after repair did not finish
+     - not routed
+     -
    * - top_place_4
      - ``mpa_top``
      - detailed placement, east pins over 260 um
@@ -660,3 +678,25 @@ partitions' east edge and that strip stays nearly empty. Every slice's wires
 run along its own row. The next top floorplan spreads the slices over the
 whole east end (two or more columns of slices, or one row pair a bit), and
 widens the end if that is not enough.
+
+part_cts_4 and part_grt_2: the hook fixes, and a stalled route
+---------------------------------------------------------------
+
+With the fixed clock-tree hook the tree kept every macro clock pin behind its
+own gate, gave each a buffer, and moved 96 ``pair_data`` launch registers to
+nets of the ungated tree 10 to 40 ps before the mean arrival (202.9 to
+232.9 ps against a mean of 242.9 ps). A first try with a 20 ps hold margin
+stopped at the resizer's buffer limit (RSZ-0060 after 7,006 buffers); with
+10 ps the tree needed 5,989 hold buffers and ended at -52.6 ps setup and
++8.4 ps hold.
+
+Global routing itself had no overflow, and repair on its parasitics, now with
+30% slew and 20% capacitance margin, took the worst setup from the
+``pair_data`` outputs' -103.4 ps of part_grt_1 to -60.4 ps. The incremental
+route after the hold repair (1,379 buffers) then ran for over an hour,
+dropping the non-default rules of the link receiver's gated FIFO clock nets
+one after another, and was stopped. The margins were taken out again, since
+nothing showed that they paid for the extra buffering. part_route_2 follows
+from the same tree with ``make part-grt SKIP_INCREMENTAL_REPAIR=1``: global
+routing without its own repair, to reach a routed database with the hook
+fixes inside this session.

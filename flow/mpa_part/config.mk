@@ -97,11 +97,5 @@ export SETUP_SLACK_MARGIN     = 0
 # flow's five rounds each), then fill. The stock metric reports are skipped
 # to save time; the project's own reports run after each stage.
 export SKIP_REPORT_METRICS    = 1
-
-# Detailed routing lengthens nets beyond the global route's estimate: in the
-# first routed run 145 pins broke the 320 ps slew limit at SS, so the repair
-# before routing keeps margin on slew and capacitance.
-export SLEW_MARGIN            = 30
-export CAP_MARGIN             = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
