@@ -700,3 +700,10 @@ nothing showed that they paid for the extra buffering. part_route_2 follows
 from the same tree with ``make part-grt SKIP_INCREMENTAL_REPAIR=1``: global
 routing without its own repair, to reach a routed database with the hook
 fixes inside this session.
+
+A third attempt at the east end, a partial placement blockage holding the end
+under 40% density around the fixed slices, was stopped in detailed placement:
+the slices themselves reach 621.4 um in the rows near the spine, so the end
+has no empty part for the logic to go to, and legalization searched for 15
+minutes. It was taken out. The FIFO needs a floorplan of its own at the east
+end before the top can route.

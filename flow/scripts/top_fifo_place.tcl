@@ -114,17 +114,3 @@ foreach key [lsort -dictionary [dict keys $slices]] {
 }
 puts "placed [dict size $slices] output FIFO slices, $placed flops, at the east end"
 
-# The slices' muxes and enables crowd against the slices, and global routing
-# overflowed there by 2 of 16 tracks a row (runs/top_route_2). A partial
-# blockage keeps the placer under 40% density over the east end, so that the
-# logic spreads west into the empty part of the end.
-set west_slice [$core xMax]
-foreach key [dict keys $slices] {
-    foreach inst [dict values [dict get $slices $key]] {
-        set west_slice [expr {min($west_slice, [[$inst getBBox] xMin])}]
-    }
-}
-set blockage [odb::dbBlockage_create $block $east_edge [$core yMin] [$core xMax] [$core yMax]]
-$blockage setMaxDensity 40
-puts [format "east end at most 40%% dense from %.1f um; slices from %.1f um" \
-    [expr {double($east_edge) / $dbu}] [expr {double($west_slice) / $dbu}]]
