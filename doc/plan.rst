@@ -476,6 +476,21 @@ only the port, which costs the spine paths the derates on about 630 ps of
 unshared latency; branching the trunk from the top tree's root is the next
 step.
 
+First sign-off run and what it asks of the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has been routed and signed off once in full (runs/part_route_1):
+its layout checks pass, and its misses are flow faults that have been fixed
+since (macro clock pins, launch registers of ``pair_data``) and timing. The
+top does not route yet: the output FIFO's 6,464 scan flops fill the east end
+near the spine, and global routing overflows there (runs/top_route_2). After
+the top's tree, the west column's ``pair_data`` misses the FIFO by up to
+192 ps, ``setup_ready`` misses the FIFO's clock gates by 182 ps and
+``disp_ready`` the release queue by 101 ps (runs/top_cts_2). These three paths
+and the FIFO's size are the questions for the RTL before it is frozen: a
+register stage on the spine ahead of the FIFO, registered ready inputs with
+the skid room that they need, and a FIFO organization that fits the east end.
+
 Top floorplan as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
