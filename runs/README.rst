@@ -158,6 +158,15 @@ of part_route_1) and holds the figures that the check ``record`` compares.
      - 0 before repair; the route after repair did not finish
      - not routed
      -
+   * - part_route_2
+     - ``mpa_part``
+     - detailed route of part_cts_4 without repair at global route, GDS; full sign-off run
+     - -76.5 (sign-off, SS, pair_data)
+     - -28.58 (sign-off, SS)
+     - -70.1 (sign-off, FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 36,355 cells, 55.0%, SLVT 3.9%
    * - top_place_4
      - ``mpa_top``
      - detailed placement, east pins over 260 um
@@ -707,3 +716,57 @@ the slices themselves reach 621.4 um in the rows near the spine, so the end
 has no empty part for the logic to go to, and legalization searched for 15
 minutes. It was taken out. The FIFO needs a floorplan of its own at the east
 end before the top can route.
+
+part_route_2: the partition with the hook fixes, signed off again
+-----------------------------------------------------------------
+
+From part_cts_4, global routing without its own repair (80 s, no overflow),
+detailed routing to 0 violations in five passes (16,028, 3,419, 2,708, 108, 0)
+in 48 minutes, fill and GDS. The second full sign-off run
+(runs/part_route_2/signoff_summary.txt) passes 17 check groups where the first
+passed 9: the gate-level bench runs, equivalence with the synthesized netlist
+and with the RTL, structure, crossings, power (146.3 mW, 139.3 of it the
+macros' stated power) and static IR drop (0.79% against 1.0%) now pass with
+the macro clock pins behind their own gates, the reserved link bits listed and
+the ring bridge's crossings listed. The scan shift simulation (6 chains) and
+the four-state reset simulation pass on its final netlist
+(runs/part_route_2/own_checks.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - part_route_1
+     - part_route_2
+   * - setup at SS, inside
+     - -359.6 ps (315 endpoints)
+     - -48.9 ps (108)
+   * - ``pair_data`` outputs at SS
+     - -98.0 ps (807 of 832)
+     - -76.5 ps (745 of 832)
+   * - hold at FF
+     - -18.2 ps (16)
+     - -70.1 ps (271, macro write data)
+   * - port skew at SS
+     - 76.6 ps
+     - 49.0 ps
+   * - clock slew at TT
+     - 171.0 ps
+     - 274.8 ps
+   * - pins over the slew limit at SS
+     - 145
+     - 71
+
+What is left, and its cause:
+
+- Hold on the macros' write data: this route had no hold repair at global
+  route (part_route_1 added 1,078 buffers there), and each macro clock pin now
+  has its own buffer, which clocks the macro a little later than its leaf.
+- The send-flag copies moved to inner nets of the tree, whose drivers were
+  sized for one or two loads: their clock slew is 274.8 ps at TT, and
+  ``pair_data`` gained only 21.5 ps. The move should add a buffer for the
+  moved registers instead of loading the tree's inner nets.
+- Two copies that are neighbours on a scan chain now sit on different nets,
+  and 4 SI pins miss hold by up to 11.8 ps.
+- 71 pins over the slew limit and 108 setup endpoints in the link receiver,
+  which repair at global route would have seen.

@@ -19,40 +19,42 @@ runs/part_place_6 shows a placed partition.
 
 The design is **not signed off**. The partition (`mpa_part`) has been taken
 to GDS with scan and a repaired clock tree, and the sign-off command has run
-on it in full (runs/part_route_1): placement, grid, routing, antenna, macros,
-DRC, LVS, bench, coverage and mutants pass; its gate-level bench runs, timing,
-clocks and electrical checks fail, and signoff/pending lists each miss with
-its figure and the fix that followed. The top (`mpa_top`) has scan, its clock
-tree and the partitions' balanced clock trunk, but its global route overflows
-at the east end, where the output FIFO is packed against the edge
-(runs/top_route_2), so it has no GDS and no full sign-off run yet. The RTL is
-not frozen: the top's spine, ready and clock-gate paths miss by up to 192 ps
-(runs/top_cts_2), which is a question for the RTL's pipeline.
+on it in full twice (runs/part_route_1, runs/part_route_2). In the second run
+placement, grid, routing, macros, DRC, LVS, corners, parasitics, the
+gate-level bench, equivalence with the synthesized netlist and the RTL,
+crossings, power, IR drop, bench, coverage and mutants pass; setup, hold,
+clocks and slew fail, and signoff/pending lists each miss with its figure and
+cause. The top (`mpa_top`) has scan, its clock tree and the partitions'
+balanced clock trunk, but its global route overflows at the east end, where
+the output FIFO fills the rows near the spine (runs/top_route_2), so it has no
+GDS and no full sign-off run yet. The RTL is not frozen: the top's spine,
+ready and clock-gate paths miss by up to 192 ps (runs/top_cts_2), which is a
+question for the RTL's pipeline.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.630 | bench `+test=workload` |
 | vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 | cycle model, `make model-cycle` |
 | primitive read to `setup_data` | at most 9 cycles | 7; idle-engine rule held with 1 cycle to spare | bench `+test=latency` |
-| partition cells | about 26,000 | 26,292 synthesized, 28,928 placed with scan, 37,012 routed | part_place_6, part_route_1 |
+| partition cells | about 26,000 | 26,292 synthesized, 28,928 placed with scan, 36,355 routed | part_place_6, part_route_2 |
 | top's own cells | about 14,000 | 18,356 synthesized, 23,425 placed with scan (open) | top_place_3 |
 | cells in all | about 222,000 | 254,849 placed with scan (8 x 28,928 + 23,425) | part_place_6, top_place_3 |
 | macros | 144 | 144 (8 x 18) | RTL |
-| partition utilization | 52% | 50.7% placed, 55.3% routed | part_place_6, part_route_1 |
+| partition utilization | 52% | 50.7% placed, 55.0% routed | part_place_6, part_route_2 |
 | block aspect | about 2.2:1 | 2.23:1 (658.8 x 295.9 um) | top_place_3 |
 | channels between partitions | at most 12 um | 4.32 um | top_place_3 |
-| scan chains | at most 1,500 flops each | partition 5 x 1,025 and 40; top 955 or 956 (7 chains) and 33; shift simulation passes on the routed partition | part_route_1, top_place_3 |
-| setup at SS, partition | 0 | -359.6 ps, pair_data outputs -98.0 ps (sign-off, open) | part_route_1 |
-| hold at FF, partition | 0 | -18.2 ps on 16 macro inputs (sign-off, open) | part_route_1 |
+| scan chains | at most 1,500 flops each | partition 5 x 1,025 and 40; top 955 or 956 (7 chains) and 33; shift simulation passes on the routed partition | part_route_2, top_place_3 |
+| setup at SS, partition | 0 | -48.9 ps inside, pair_data outputs -76.5 ps (sign-off, open) | part_route_2 |
+| hold at FF, partition | 0 | -70.1 ps on macro write data, 271 endpoints (sign-off, open) | part_route_2 |
 | setup at SS, top | 0 | -191.8 ps after the tree, TNS -731.72 ns (open) | top_cts_2 |
 | hold at FF, top | 0 | -5.3 ps after the tree | top_cts_2 |
-| routing, partition | no violation | 0 router violations; DRC and LVS pass | part_route_1 |
+| routing, partition | no violation | 0 router violations; DRC and LVS pass | part_route_2 |
 | routing, top | no overflow | global route overflows at the east end (open) | top_route_2 |
-| SLVT share | at most 28% | 4.8% of the partition's 37,012 cells (fill and taps aside) | part_route_1 |
-| static IR drop, partition | 1.0% | 0.80% (estimate on the first outline) | part_place_1 |
+| SLVT share | at most 28% | 3.9% of the partition's 36,355 cells (fill and taps aside) | part_route_2 |
+| static IR drop, partition | 1.0% | 0.79% (sign-off; macro power as specified, an estimate) | part_route_2 |
 | coverage | 90% lines and branches | 99.5% lines, 99.6% branches | signoff coverage at the top, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at the top |
-| sign-off | SIGNOFF PASS | partition: SIGNOFF FAIL, first full run; top: no full run | part_route_1 |
+| sign-off | SIGNOFF PASS | partition: SIGNOFF FAIL, 17 check groups pass; top: no full run | part_route_2 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
