@@ -8,10 +8,10 @@ every port and register, and doc/plan.rst gives the design and its budgets.
 Status
 ------
 
-The block has scan and a clock tree at both levels; the partition is being
-routed and the top is not routed yet, and neither is signed off. The figures
-here come from the runs in runs/README.rst and are estimates.
-signoff/pending lists what is open.
+The partition is routed and has had two full sign-off runs; the top has scan
+and a clock tree but does not route yet (its east end overflows), and neither
+level is signed off. The figures here come from the runs in runs/README.rst and
+are estimates. signoff/pending lists what is open.
 
 Outline and pins
 ----------------
