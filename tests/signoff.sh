@@ -86,6 +86,12 @@ wait_for() {
     done
 }
 
+# SIGNOFF_RELEASE=1 (the release run): the ECO partition and the top with it
+# are judged with the release bars, and every sign-off run writes its figures
+# to runs/signoff.csv
+record_flag=${SIGNOFF_RELEASE:+--record}
+release_flags=${SIGNOFF_RELEASE:+--release --record}
+
 eco_part_v=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.v
 eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
 
@@ -101,7 +107,7 @@ if [ $? -ne 0 ]; then
 fi
 
 # 2. The partition's sign-off run, with the top's branch and the ECO's
-check signoff_part signoff run signoff/mpa_part.toml -j 6 &
+check signoff_part signoff run signoff/mpa_part.toml -j 6 $record_flag &
 signoff_part_pid=$!
 if ! wait_parasitics build/signoff/mpa_part "$signoff_part_pid"; then
     wait "$signoff_part_pid"
@@ -131,7 +137,7 @@ top_pid=$!
     check eco_bench_frozen make eco-bench-frozen
     flow eco_part make eco-part
     check eco_part_count make eco-part-count
-    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6
+    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $release_flags
     flow eco_part_views make eco-part-views
     check scan_shift_part_eco make check-scan-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
     check reset_part_eco make check-reset-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
@@ -146,12 +152,12 @@ wait "$signoff_part_pid" 2> /dev/null
 
 # 3. Both levels: the top's sign-off runs and the checks across them
 if [ $top_status -eq 0 ]; then
-    check signoff_top signoff run signoff/mpa_top.toml -j 6 &
+    check signoff_top signoff run signoff/mpa_top.toml -j 6 $record_flag &
     signoff_top_pid=$!
     if [ $eco_status -eq 0 ]; then
         (
             flow eco_top_gds make eco-top-gds
-            check signoff_top_eco signoff run signoff/mpa_top_eco.toml -j 6
+            check signoff_top_eco signoff run signoff/mpa_top_eco.toml -j 6 $release_flags
         ) &
         eco_top_pid=$!
     fi

@@ -207,7 +207,10 @@ flat-timing`) and the targets script (`make targets`: SLVT share, partition
 utilization, channels and aspect, clock at the partition pins, cell and macro
 counts). Each of these has a bad-input run that must fail (`make
 check-scan-bad check-reset-bad flat-timing-bad targets-bad`). It takes hours
-and runs outside CI.
+and runs outside CI. `SIGNOFF_RELEASE=1 make signoff` is the release run: it
+judges the ECO partition and the top with it with `--release` (an open item
+fails) and has every sign-off run write its figures to runs/signoff.csv
+(`--record`).
 
 ## Layout of the repository
 
