@@ -42,19 +42,20 @@ How it was built
 
 From a clean checkout of the release commit:
 
-1. ``make signoff`` takes the partition to GDS with its three ECO rounds,
-   then builds the top (views, top to GDS, the top's ECO stage) beside the
-   partition's sign-off and the late ECO: ``make eco-rtl`` and ``make
-   eco-part`` apply the ECO patches to a copy of the sources and the new
-   compares to the frozen partition database, ``make eco-part-count``
+1. ``SIGNOFF_RELEASE=1 make signoff`` takes the partition to GDS with its
+   three ECO rounds, then builds the top (views, top to GDS, the top's ECO
+   stage) beside the partition's sign-off and the late ECO: ``make eco-rtl``
+   and ``make eco-part`` apply the ECO patches to a copy of the sources and
+   the new compares to the frozen partition database, ``make eco-part-count``
    reports the changed-instance count, the ECO partition is signed off and
    its views are written into build/mpa_part_eco/views. The top is then
    signed off as built and again with its GDS merged with the ECO partition
    (``make eco-top-gds``), the project's own checks run on both builds, and
    ``make handoff HANDOFF_ECO=1`` collects the views.
-2. ``signoff run signoff/NAME.toml --release`` judges the released
-   configurations, ``mpa_part_eco`` and ``mpa_top_eco``, at the release
-   bars, where nothing may be open.
+2. Within that run the released configurations, ``mpa_part_eco`` and
+   ``mpa_top_eco``, are judged with ``signoff run --release``, where
+   nothing may be open, and every sign-off run writes its figures to
+   runs/signoff.csv (``--record``).
 
 What is not signed off
 ----------------------
