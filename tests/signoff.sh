@@ -86,11 +86,16 @@ wait_for() {
     done
 }
 
-# SIGNOFF_RELEASE=1 (the release run): the ECO partition and the top with it
-# are judged with the release bars, and every sign-off run writes its figures
-# to runs/signoff.csv
+# SIGNOFF_RELEASE=1 (the release run): every sign-off run writes its figures
+# to runs/signoff.csv (--record), and then the ECO partition and the top with
+# it are judged again with the release bars (--release, each in a folder of
+# its own). The command refuses --release with --record, since a release
+# compares its figures with the record: so the record is written first.
 record_flag=${SIGNOFF_RELEASE:+--record}
-release_flags=${SIGNOFF_RELEASE:+--release --record}
+release() {
+    [ -n "${SIGNOFF_RELEASE:-}" ] || return 0
+    check "release_$1" signoff run "signoff/mpa_${1}.toml" -j 6 --release --out "build/signoff/mpa_${1}_release"
+}
 
 eco_part_v=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.v
 eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
@@ -137,10 +142,11 @@ top_pid=$!
     check eco_bench_frozen make eco-bench-frozen
     flow eco_part make eco-part
     check eco_part_count make eco-part-count
-    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $release_flags
+    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $record_flag
     flow eco_part_views make eco-part-views
     check scan_shift_part_eco make check-scan-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
     check reset_part_eco make check-reset-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
+    release part_eco
 ) &
 eco_pid=$!
 
@@ -157,7 +163,7 @@ if [ $top_status -eq 0 ]; then
     if [ $eco_status -eq 0 ]; then
         (
             flow eco_top_gds make eco-top-gds
-            check signoff_top_eco signoff run signoff/mpa_top_eco.toml -j 6 $release_flags
+            check signoff_top_eco signoff run signoff/mpa_top_eco.toml -j 6 $record_flag
         ) &
         eco_top_pid=$!
     fi
@@ -173,7 +179,10 @@ if [ $top_status -eq 0 ]; then
             FLAT_PART_PARASITICS=build/signoff/mpa_part_eco/parasitics FLAT_VIEWS=build/mpa_part_eco/views
         check targets_eco make targets CHECKS_OUT=build/checks_sta_eco TARGETS_PART_DB=$eco_part_odb
         wait "$eco_top_pid"
+        release top_eco &
+        release_top_pid=$!
         check handoff make handoff HANDOFF_ECO=1
+        wait "$release_top_pid"
     fi
     wait "$signoff_top_pid"
 fi
@@ -185,6 +194,7 @@ not_run part_views top_synth top_floorplan top_bumps top_place top_cts top_grt t
     signoff_part_eco eco_part_views scan_shift_part_eco reset_part_eco \
     signoff_top eco_top_gds signoff_top_eco scan_shift_top reset_top flat_timing targets \
     scan_shift_top_eco reset_top_eco flat_timing_eco targets_eco handoff
+[ -z "${SIGNOFF_RELEASE:-}" ] || not_run release_part_eco release_top_eco
 
 failed=$(grep -c ' FAIL ' "$summary")
 echo "make signoff: $failed steps failed or did not run (build/signoff_summary)"
