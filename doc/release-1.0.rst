@@ -52,10 +52,11 @@ From a clean checkout of the release commit:
    signed off as built and again with its GDS merged with the ECO partition
    (``make eco-top-gds``), the project's own checks run on both builds, and
    ``make handoff HANDOFF_ECO=1`` collects the views.
-2. Within that run the released configurations, ``mpa_part_eco`` and
-   ``mpa_top_eco``, are judged with ``signoff run --release``, where
-   nothing may be open, and every sign-off run writes its figures to
-   runs/signoff.csv (``--record``).
+2. Within that run every sign-off run writes its figures to
+   runs/signoff.csv (``--record``). The released configurations,
+   ``mpa_part_eco`` and ``mpa_top_eco``, are then judged again with
+   ``signoff run --release``, where nothing may be open and the figures must
+   lie within 2% of that record.
 
 What is not signed off
 ----------------------

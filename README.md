@@ -207,10 +207,12 @@ flat-timing`) and the targets script (`make targets`: SLVT share, partition
 utilization, channels and aspect, clock at the partition pins, cell and macro
 counts). Each of these has a bad-input run that must fail (`make
 check-scan-bad check-reset-bad flat-timing-bad targets-bad`). It takes hours
-and runs outside CI. `SIGNOFF_RELEASE=1 make signoff` is the release run: it
-judges the ECO partition and the top with it with `--release` (an open item
-fails) and has every sign-off run write its figures to runs/signoff.csv
-(`--record`).
+and runs outside CI. `SIGNOFF_RELEASE=1 make signoff` is the release run: every
+sign-off run writes its figures to runs/signoff.csv (`--record`), and the ECO
+partition and the top with it are then judged again with `--release` (an
+open item fails) in build/signoff/mpa_part_eco_release and
+mpa_top_eco_release. The command refuses the two flags together, since a
+release compares its figures with the record.
 
 ## Layout of the repository
 
