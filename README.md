@@ -9,137 +9,82 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/top_route_5/top_final.png" width="600" alt="routed top">
+<img src="runs/release_4/top_final.png" width="600" alt="routed top">
 
-The routed top (runs/top_route_5): eight partitions in two rows, the lower row
-mirrored, the spine between them with each column's register stacks under its
-partitions' `pair_data` pins, and the output FIFO at the east end against the
-setup pins. The spine's long links run on M6 and M7 under the resistance-aware
-global route. The clock ports enter on the north edge above the root of the
-clock H-tree (runs/top_route_4/top_clock_tree.png), and runs/part_eco_4 shows
-the routed partition.
+The routed top with the ECO partition (runs/release_4): eight partitions in
+two rows, the lower row mirrored, the spine between them with each column's
+register stacks under its partitions' `pair_data` pins, and the output FIFO
+at the east end against the setup pins. The clock ports enter on the north
+edge above the root of the clock H-tree (runs/release_4/top_clock_tree.png),
+and runs/release_4/part_final.png shows the routed partition.
 
 ## Status
 
 The design is **not signed off**. Neither level has SIGNOFF PASS.
 
-The partition (`mpa_part`) was routed on its closure outline (149.904 x
-124.74 um, runs/part_route_4) and closed by three rounds of the scripted ECO
-stage on its routed database with the sign-off parasitics (runs/part_eco_2 to
-part_eco_4). Its sign-off run with `--record` on part_eco_4 is SIGNOFF OPEN
-with 26 check groups passing: setup +10.7 ps at SS and hold +9.7 ps at FF in
-both modes, port skew 26.6 ps, DRC, LVS, equivalence, crossings, power, IR
-drop (0.93%), the bench, coverage, mutants and the gate-level bench. Clock
-slew (99.4 ps at TT on 3 pins of one leaf) and pin slew (31 pins, worst
-516.7 ps, single long wires behind scan flops and hold buffers in the link
-receiver) stay open (signoff/pending). A fourth ECO round that split that
-leaf and resized the drivers broke hold on the `ms_data` inputs and was
-dropped (runs/part_eco_5, part_eco_6).
+Every figure below comes from the release run release_4: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 9ead027, with
+build/ linked under /var/cache and empty, which built both levels, the late
+ECO and the hand-off views and ran every check (runs/release_4, 5 h 40 min).
+Its summary lists five failed steps: the ECO partition's sign-off run, both
+`--release` runs and flat timing on both builds.
 
-The top (`mpa_top`) was rebuilt on part_eco_4's final views with a
-resistance-aware global route and the east end's clock offset at 30 ps
-(runs/top_route_5). Its sign-off run with `--record` has 23 check groups
-passing, DRC, LVS, hold at every corner, clocks (port skew 24.7 ps),
-electrical and macros among them. Setup misses by 84.5 ps at SS on 1,151
-endpoints of the spine's merge chain from column 0 into the output register
-(112.4 ps on 1,944 in top_route_4), and the static drop at the partitions'
-pins is 8.74% on VDD and 6.32% on VSS against 2.0%; levels stays open on
-the partition. A grid sized for the partitions' 146 mW each was studied by
-estimate only and reaches 20.9 and 17.9 mV against 14 (runs/top_ir_1). Flat
-timing reads the same setup miss and hold -0.3 ps at FF on one path, and
-every target that the targets script measures is met, the partitions'
-clock pins now 6.0 ps apart. The scan shift simulation passes all 56 chains
-of the block and the four-state reset simulation passes at both levels.
-The top's own ECO stage (`make top-eco`) read setup -25.6 ps after its
-repair on estimates, but its route stalled at 1,627 violations and was
-stopped, so nothing of it was installed (runs/top_eco_1).
+- Partition (`mpa_part`): SIGNOFF OPEN, 26 check groups passing, setup
+  +9.0 ps at SS and hold +8.2 ps at FF in both modes among them. Clock slew
+  (101.9 ps at TT on 4 pins of one leaf that also drives the macros' clock
+  buffers) and pin slew (29 pins, worst 464.7 ps, long wires behind scan
+  flops and hold buffers in the link receiver) stay open.
+- Top (`mpa_top`): SIGNOFF OPEN, 26 check groups passing, clocks, DRC, LVS,
+  electrical and hold (+5.0 ps at FF) among them. Open: setup -14.9 ps at SS
+  on 152 endpoints (`setup_ready` into the output register), the static drop
+  (2.44% on VDD, 2.51% on VSS against 2.0%) and levels, which follows the
+  partition.
+- Late ECO: 138 of 33,861 placed cells changed (0.41%, limit 3%), outline,
+  1,000 pins and 18 macros unchanged. The ECO partition's run is SIGNOFF
+  FAIL: besides the frozen partition's clock and pin slew, hold misses by
+  0.7 ps at FF on one scan link in the link receiver, which is now listed.
+  The top with the ECO partition is SIGNOFF OPEN with the top's own three
+  items.
+- Release bars: `signoff run --release` on `mpa_part_eco` and `mpa_top_eco`
+  both read SIGNOFF FAIL on the open items above; the record check passes
+  on both (runs/release_4/release_part_eco.txt, release_top_eco.txt).
+- Own scripts: scan shift passes all 56 chains and the reset simulation
+  passes at both levels on both builds; every target of the targets script
+  is met. Flat timing misses setup by 20.3 ps at SS (the same path as the
+  top's), hold passes (+5.0 ps at FF), and the views read hold on 19
+  `ms_data` paths up to 15.9 ps apart from flat. With the ECO partition,
+  flat setup is -15.4 ps and hold -0.7 ps at FF on 8 endpoints.
 
-The late ECO, degenerate-triangle rejection, is built from patches in eco/
-and a script on the frozen routed partition (doc/plan.rst, ECO build). Its
-bench passes on the ECO RTL and fails on the frozen one. `make eco-part` on
-part_eco_4 changed 205 of 33,963 placed cells (0.60%, limit 3%: 96 new
-cells, 109 threshold-voltage swaps in place) with the outline, pins and
-macros unchanged, and its sign-off run with `--record` passes 27 check
-groups, [frozen] and the changed-cell goal among them, with setup +5.9 ps
-at SS and hold +7.1 ps at FF; clocks and electrical stay open on the frozen
-partition's own misses (runs/eco_part_2). The top, signed off again with the
-ECO partition's views and its GDS merged with the ECO partition's
-(signoff/mpa_top_eco.toml, runs/eco_top_1), is SIGNOFF OPEN with 26 check
-groups passing: setup misses as on the frozen build, hold by 2.1 ps at FF on
-four `ms_data` inputs of `u_part1`, and IR and levels stay open. Flat timing
-on the ECO build reads hold -5.5 ps at FF on 14 such paths, every target is
-met, and the scan shift and reset simulations pass. `make handoff
-HANDOFF_ECO=1` builds the hand-off views from this build; no release has
-been made.
-
-These stages were run one make target at a time, not as one `make signoff`
-from a clean checkout.
-
-Since those sign-off runs, the top's flow has changed, and each change was
-judged by sign-off run on its own groups (`--only`) on a development copy,
-not by a full run:
-
-- The spine's merge chain is met by clocking the column registers' branches
-  early (column 0 by 90 ps, column 1 by 55, column 3 by 42) and by raising
-  the wire capacitance of the global route's estimate 15%, which matched it
-  to the routed top. Setup went from -84.5 ps on 1,151 endpoints to -4.6 ps
-  on 2 (runs/top_route_6), and the top's ECO stage on that database met
-  setup and hold in every mode at every corner (runs/top_eco_2). Its route
-  converged in 26 minutes once a stop on a pin without access (DRT-1231)
-  reruns the ECO with that cell unrouted, so `make signoff` now runs it.
-  The ring's release registers on column 0's branch then broke port skew
-  (104.1 ps against 44.45), and every register on an early branch other than
-  the chain's own is now delayed back to the common target. On the new grid
-  (top_route_8) clocks then pass, and before the top's ECO stage setup
-  misses by 30.9 ps on 84 endpoints, hold by 3.2 ps on 55 `ms_data`
-  inputs and one pin's slew by 4.9 ps, misses of the size that the ECO stage
-  repaired on top_route_6.
-- The grid and bump map of runs/top_ir_2 (132 bumps placed against the
-  partitions' centre lines, M8 and M9 at the deck's widest) took the static
-  drop from 8.74% / 6.32% to 2.44% on VDD and 2.51% on VSS (runs/top_route_7,
-  sign-off ir group). That is still over the top's 2.0%: each partition's
-  current is drawn on its centre lines, and closing it needs a denser bump
-  array than the plan's 40 um or the partition's M6 pins in shorter pieces.
-- Two `make signoff` runs from a clean checkout (runs/release_1, release_2)
-  stopped in the partition's first ECO round on DRT-1231. The partition,
-  top and late ECO stages now retry at make level; on the same state the
-  second try routed to 0 violations. No release has been made.
+signoff/pending gives each open item with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.599 | bench `+test=workload`, sign-off bench of part_eco_4 |
-| sustained rate, ECO RTL | at least 1.5 triangles a clock | 1.599 | sign-off bench of eco_part_2 |
+| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.599 | sign-off bench, release_4 |
+| sustained rate, ECO RTL | at least 1.5 triangles a clock | 1.599 | sign-off bench of the ECO partition, release_4 |
 | vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 | cycle model, `make model-cycle` |
 | primitive read to `setup_data` | at most 9 cycles | 8; idle-engine rule (C + 12) met with no cycle to spare | bench `+test=latency` |
-| partition cells | about 26,000 | 26,510 synthesized; 33,963 routed | part_route_4, part_eco_4 |
-| top's own cells | about 25,000 (plan; requirements' first estimate 14,000) | 27,568 synthesized; 33,485 placed; 35,091 routed | top_route_5 |
-| cells in all | about 233,000 (plan) | 239,648 synthesized; 306,795 routed | part_route_4, top_route_5 |
-| macros | 144 | 144 (8 x 18) | part_eco_4 |
-| partition utilization | 52% within 2 points | 51.6% routed (cells, macros and taps over core) | part_eco_4 |
-| partition die | 18,400 to 19,000 um2 | 18,699 um2 | part_eco_4 |
-| block aspect, channels | about 2.2:1; channels at most 12 um | 2.22:1 (669.2 x 301.3 um); channels 4.32 um | top_route_5 |
-| scan chains | at most 1,500 flops each | partition 5 x 1,031 or 1,032 and 40; the top's 9,952 flops in 7 x 1,417 and 33; the shift simulation passes all 56 | part_eco_4, top_route_5 |
-| setup at SS, partition | 0 or better | +10.7 ps (sign-off, func; shift +696.9 ps) | part_eco_4 |
-| hold at FF, partition | 0 or better | +9.7 ps (sign-off) | part_eco_4 |
-| port skew, partition | at most 44.45 ps | 26.6 ps (sign-off) | part_eco_4 |
-| clock slew, partition | at most 60 ps at TT | 99.4 ps on 3 pins (open) | part_eco_4 |
-| pin slew, partition | at most 320 ps | 31 pins over, worst 516.7 ps (open) | part_eco_4 |
-| setup at SS, top | 0 or better | -84.5 ps (sign-off, 1,151 endpoints, the spine's merge chain; open); with the flow's early column branches -4.6 ps, met after the top's ECO stage (sign-off slack group only) | top_route_5, top_route_6, top_eco_2 |
-| hold, top | 0 or better | +16.5 ps at SS, +0.6 ps at FF (sign-off) | top_route_5 |
-| port skew, top | at most 44.45 ps | 24.7 ps (sign-off) | top_route_5 |
-| flat timing | 0 or better | setup -84.5 ps at SS; hold +7.8 ps at SS, -0.3 ps at FF on one path (open); views within 10 ps of flat but one shift-mode path (23.9 ps) | top_route_5 |
-| clock at the partitions' pins | within 27 ps of each other and of the top's registers | 6.0 ps apart; partitions 8.0 to 14.2 ps before the top's mean | top_route_5 |
-| routing, partition | no violation | 0 router violations; DRC and LVS pass | part_eco_4 |
-| routing, top | no overflow, no violation | no overflow, 0 router violations; DRC and LVS pass | top_route_5 |
-| SLVT share | at most 28% | 1.4% overall (partition 1.1%, top 4.3%) | part_eco_4, top_route_5 |
-| static IR drop, partition | 1.0% | 0.93% (sign-off; macro power as specified, an estimate) | part_eco_4 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 8.74%, VSS 6.32% at the partitions' pins (sign-off, partition power counted, macro power as specified, an estimate; open); 2.44% and 2.51% on the grid and bump map now in the flow (sign-off ir group only) | top_route_5, top_route_7 |
-| hold cells | about a tenth of the flops | partition 2,617 at the tree, 741 at global route, 610 in the ECO rounds (5,227 flops); top 119 after the tree and 2 at global route (9,952 flops) | part_route_4, part_eco_2, part_eco_3, top_route_5 |
-| ECO changed cells | at most 3% of the partition's | 0.60% (205 of 33,963) | eco_part_2 |
-| hold, top with the ECO partition | 0 or better | -2.1 ps at FF on 4 `ms_data` inputs (sign-off, open); flat -5.5 ps at FF on 14 | eco_top_1 |
-| coverage | 90% lines and branches | 99.4% lines, 99.5% branches (partition) | part_eco_4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (partition), 90% in control | part_eco_4 |
-| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (clocks, electrical); top SIGNOFF FAIL on three stale pending rows (removed since), with slack, IR and levels open, 23 check groups passing; ECO partition SIGNOFF FAIL on its stale record row (removed since), clocks and electrical open; top with the ECO partition SIGNOFF OPEN (slack, IR, levels), 26 check groups passing | part_eco_4, top_route_5, eco_part_2, eco_top_1 |
+| partition cells | about 26,000 | 26,510 synthesized; 33,861 placed after the ECO rounds | release_4 |
+| top's own cells | about 25,000 (plan; requirements' first estimate 14,000) | 27,568 synthesized | release_4 |
+| macros | 144 | 144 (8 x 18) | release_4 |
+| partition utilization | 52% within 2 points | 51.5% routed (cells, macros and taps over core) | release_4 |
+| partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_4 |
+| block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_4 |
+| scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_4 |
+| setup at SS, partition | 0 or better | +9.0 ps (sign-off) | release_4 |
+| hold at FF, partition | 0 or better | +8.2 ps (sign-off); ECO partition -0.7 ps on one scan link (open) | release_4 |
+| clock slew, partition | at most 60 ps at TT | 101.9 ps on 4 pins (open) | release_4 |
+| pin slew, partition | at most 320 ps | 29 pins over, worst 464.7 ps (open) | release_4 |
+| setup at SS, top | 0 or better | -14.9 ps on 152 endpoints, `setup_ready` into the output register (open) | release_4 |
+| hold, top | 0 or better | +5.0 ps at FF (sign-off); +4.1 ps with the ECO partition | release_4 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | pass | release_4 |
+| flat timing | 0 or better | setup -20.3 ps at SS (open); hold +5.0 ps at FF; with the ECO partition setup -15.4 ps, hold -0.7 ps | release_4 |
+| clock at the partitions' pins | within 27 ps of each other and of the top's registers | 4.7 ps apart; partitions 4.2 to 9.0 ps after the top's mean | release_4 |
+| routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_4 |
+| SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.3%) | release_4 |
+| static IR drop, partition | 1.0% | passes (sign-off ir group; macro power as specified, an estimate) | release_4 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_4 |
+| ECO changed cells | at most 3% of the partition's | 0.41% (138 of 33,861: 96 added, 42 resized) | release_4 |
+| sign-off | SIGNOFF PASS | partition OPEN; top OPEN; ECO partition FAIL (one hold link); top with the ECO partition OPEN; both `--release` runs FAIL | release_4 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
