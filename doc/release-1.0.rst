@@ -8,9 +8,9 @@ frozen partition database, so the partition keeps its outline, pins and macro
 placement, and the top's own netlist and database are those of the build
 before the ECO.
 
-This note is a draft. No release run has completed yet: the first two
-stopped in the partition's first ECO round (runs/README.rst, release_1 and
-release_2). The verdicts below are filled in from the release run.
+The release run is release_4, one ``SIGNOFF_RELEASE=1 make signoff`` from a
+clean checkout of 9ead027 (runs/release_4). The design is not signed off:
+both ``--release`` runs read SIGNOFF FAIL on the open items below.
 
 Contents
 --------
@@ -69,25 +69,25 @@ What is not signed off
      - status
    * - frozen partition and top
      - ``make signoff`` (``signoff/mpa_part.toml``, ``signoff/mpa_top.toml``)
-     - not yet run
+     - SIGNOFF OPEN at both levels: partition clock slew and pin slew; top setup -14.9 ps at SS, IR 2.44% / 2.51%, levels
    * - ECO partition
      - ``signoff run signoff/mpa_part_eco.toml --release``
-     - not yet run
+     - SIGNOFF FAIL: the frozen partition's clock and pin slew, hold -0.7 ps at FF on one scan link; 138 of 33,861 cells changed (0.41%)
    * - top with the ECO partition
      - ``signoff run signoff/mpa_top_eco.toml --release``
-     - not yet run
+     - SIGNOFF FAIL: setup -14.9 ps at SS, IR, levels; record passes
    * - flat timing
      - ``make flat-timing``
-     - not yet run
+     - fails: setup -20.3 ps at SS; views up to 15.9 ps apart from flat on hold
    * - scan shift
      - ``make check-scan-part check-scan-top``
-     - not yet run
+     - passes, 56 chains
    * - reset simulation
      - ``make check-reset-part check-reset-top``
-     - not yet run
+     - passes at both levels
    * - targets
      - ``make targets``
-     - not yet run
+     - every target met
 
 Every item that the release run leaves open stands in signoff/pending with its
 figure and cause, and the README then says that the design is not signed off.
