@@ -16,7 +16,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PART_OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-eco-parasitics part-eco-round2 part-eco-round3 part-check part-check-cases
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-eco-parasitics part-eco-round2 part-eco-round3 part-eco-round4 part-check part-check-cases
 
 # SLVT stays out of synthesis and comes in only through timing repair.
 part-synth:
@@ -144,6 +144,18 @@ part-eco-round3:
 	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round2
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round2.odb PART_ECO_SPEF=build/signoff/mpa_part_round2/parasitics \
 	  PART_ECO_SPLIT=1
+
+# A fourth round splits the clock leaf that also feeds the macros' own clock
+# buffers, moving only its far sinks over the slew, and times the changed
+# nets on placement estimates, so that the design repair buffers the long
+# single wires (release_4: 101.9 ps of clock slew at TT on 4 pins of
+# clknet_leaf_29_clk_core_regs, 29 pins over the slew limit at SS).
+part-eco-round4:
+	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "run part-eco-round3 first"; exit 1; }
+	cp $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/5_route_round3.odb
+	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round3
+	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round3.odb PART_ECO_SPEF=build/signoff/mpa_part_round3/parasitics \
+	  PART_ECO_SPLIT=2
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

@@ -92,11 +92,63 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set part_split_free {}
-if {[env_var_equals PART_ECO_SPLIT 1]} {
+if {[env_var_equals PART_ECO_SPLIT 1] || [env_var_equals PART_ECO_SPLIT 2]} {
     if {[catch {source [file join [file dirname [info script]] part_eco_split.tcl]} message]} {
         puts $::errorInfo
         error $message
     }
+}
+
+# Keeps the D_NET sections of a SPEF file whose nets are (keep 1) or are not
+# (keep 0) named in the list, and everything ahead of the first one
+proc part_eco_spef_subset {spef list keep output} {
+    exec awk -v list=$list -v keep=$keep {
+        BEGIN { while ((getline name < list) > 0) listed[name] = 1 }
+        /^\*NAME_MAP/ { mapping = 1 }
+        /^\*(PORTS|D_NET)/ { mapping = 0 }
+        mapping && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in listed) indexed[$1] = 1 }
+        /^\*D_NET/ { name = $2; gsub(/\\/, "", name); leave = (($2 in indexed) || (name in listed)) != keep }
+        !leave { print }
+        /^\*END/ { leave = 0 }
+    } $spef > $output
+}
+
+# The fourth round times the nets that the split changed or made, the clock
+# leaves among them, on placement estimates, and every other net on the
+# sign-off parasitics; the repair below estimates the nets it makes. The
+# earlier rounds timed a changed net without any wire (part_eco_5: hold
+# +10.1 ps at FF in the ECO, -37.7 ps in sign-off), and their design repair
+# had no estimate to buffer a long wire with (EST-0027).
+if {[env_var_equals PART_ECO_SPLIT 2]} {
+    set pins_split [part_eco_net_pins $block]
+    set list $::env(RESULTS_DIR)/eco_split_nets.txt
+    set file [open $list w]
+    set changed 0
+    dict for {name pins} $pins_split {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            puts $file [string map {\\ {}} $name]
+            incr changed
+        }
+    }
+    close $file
+    puts "split: $changed nets changed or new, timed on placement estimates"
+    set estimate $::env(RESULTS_DIR)/eco_estimate.spef
+    estimate_parasitics -placement -spef_file $estimate
+    sta::set_path_divider $spef_divider
+    foreach {corner spef} [list slow $::env(PART_ECO_SLOW_SPEF) fast $::env(PART_ECO_FAST_SPEF)] {
+        set kept $::env(RESULTS_DIR)/eco_kept_$corner.spef
+        part_eco_spef_subset $spef $list 0 $kept
+        read_spef -corner $corner $kept
+    }
+    sta::set_path_divider /
+    foreach corner {slow fast} {
+        set all [file rootname $estimate]_$corner.spef
+        set changed_only [file rootname $estimate]_changed_$corner.spef
+        part_eco_spef_subset $all $list 1 $changed_only
+        read_spef -name $corner -corner $corner $changed_only
+    }
+    report_parasitic_annotation
+    part_eco_slack split
 }
 
 # Slew first: the routed partition had 24 pins over the 320 ps limit at SS,
@@ -135,15 +187,20 @@ foreach port [$block getBTerms] {
         dict set port_cells [[$iterm getInst] getName] 1
     }
 }
+# A cell stuck again frees 5 um more each time: on this machine's second
+# round, hold10210 by the north edge's port buffers found no room three
+# times within 5 um (DPL-0036).
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {5 * $dbu}]
 set tries 0
+set stuck_count {}
 while {[catch {tee -variable placement_log detailed_placement} message]} {
     set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log]
-    if {![llength $stuck] || [incr tries] > 5} {
+    if {![llength $stuck] || [incr tries] > 8} {
         error $message
     }
     foreach {match name} $stuck {
+        dict incr stuck_count $name
+        set reach [expr {5 * [dict get $stuck_count $name] * $dbu}]
         set box [[$block findInst $name] getBBox]
         foreach inst $locked {
             if {[dict exists $port_cells [$inst getName]]} {

@@ -12,6 +12,18 @@ set part_split_count 0
 set part_split_index 1
 set part_split_free {}
 
+# The fourth round (PART_ECO_SPLIT 2) also splits a leaf that feeds more of
+# the tree, such as the macros' own clock buffers, which stay on its driver
+# with every sink near it, and moves only a far group that holds a sink over
+# the slew: part_eco_6 moved every far group of such a leaf, the link
+# receiver's input registers among them, and their hold on ms_data failed.
+# Its clock threshold is 70 ps at SS, since leaves whose sinks read 62 to
+# 70 ps at SS stay under the 60 ps limit at TT (part_eco_5).
+set part_split_round4 [env_var_equals PART_ECO_SPLIT 2]
+if {$part_split_round4} {
+    set part_split_clock_slew 70.0
+}
+
 proc part_split_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -149,6 +161,34 @@ proc part_split_drives_tree {net} {
     return 0
 }
 
+# A load that is a buffer of the tree: one input and one output, and the
+# output feeds more than one pin
+proc part_split_tree_load {iterm} {
+    set inst [$iterm getInst]
+    if {![part_split_single_input [$inst getMaster]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [llength [[$output getNet] getITerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Names of the pins in the list that are over the slew, without escapes
+proc part_split_over {pins limit} {
+    set over {}
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            dict set over [string map {\\ {}} [get_full_name $pin]] 1
+        }
+    }
+    return $over
+}
+
 # Nets whose pins in the list are over the slew
 proc part_split_nets {pins limit} {
     global block
@@ -173,6 +213,7 @@ proc part_split_nets {pins limit} {
 # Clock leaves
 set clock_pins [get_pins -quiet -hierarchical */CLK]
 set clock_nets [part_split_nets $clock_pins $part_split_clock_slew]
+set part_split_clock_over [part_split_over $clock_pins $part_split_clock_slew]
 puts "clock nets with a sink over $part_split_clock_slew ps: [llength $clock_nets]"
 set dbu [$block getDbUnitsPerMicron]
 foreach net $clock_nets {
@@ -187,9 +228,22 @@ foreach net $clock_nets {
         puts "  $name: driven by [$master getName], left"
         continue
     }
+    set tree_loads {}
     if {[part_split_drives_tree $net]} {
-        puts "  $name: drives more of the tree, left"
-        continue
+        if {!$part_split_round4} {
+            puts "  $name: drives more of the tree, left"
+            continue
+        }
+        set sinks {}
+        foreach load $loads {
+            if {[part_split_tree_load [lindex $load 0]]} {
+                lappend tree_loads $load
+            } else {
+                lappend sinks $load
+            }
+        }
+        set loads $sinks
+        puts "  $name: [llength $tree_loads] buffers of the tree stay on the driver"
     }
     set input_net NULL
     foreach iterm [$driver_inst getITerms] {
@@ -199,6 +253,26 @@ foreach net $clock_nets {
     }
     set origin [part_split_centre $driver_inst]
     lassign [part_split_groups $origin $loads [expr {$part_split_clock_reach * $dbu}]] near groups
+    if {$part_split_round4} {
+        set moved {}
+        foreach group $groups {
+            set slow 0
+            foreach load $group {
+                set iterm [lindex $load 0]
+                if {[dict exists $part_split_clock_over \
+                        [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]} {
+                    set slow 1
+                }
+            }
+            if {$slow} {
+                lappend moved $group
+            } else {
+                set near [concat $near $group]
+            }
+        }
+        set groups $moved
+        set near [concat $near $tree_loads]
+    }
     if {![llength $groups]} {
         puts "  $name: [llength $loads] sinks within reach, left"
         continue
@@ -247,9 +321,12 @@ foreach net $signal_nets {
 
     # A long wire to a single load is left to the design repair. Halfway
     # buffers on such wires in the link receiver's full rows near the north
-    # edge found no legal site (part_eco_4).
+    # edge found no legal site (part_eco_4). The fourth round buffers them
+    # too, since the design repair sees their wires on placement estimates
+    # and found 25 of them within the limit (part_eco_7); its legalizer
+    # frees more room each time a cell is stuck.
     foreach group $groups {
-        if {[llength $group] < 2} {
+        if {[llength $group] < 2 && !$part_split_round4} {
             continue
         }
         set location [part_split_middle $origin $group]
