@@ -214,6 +214,13 @@ proc part_split_nets {pins limit} {
 set clock_pins [get_pins -quiet -hierarchical */CLK]
 set clock_nets [part_split_nets $clock_pins $part_split_clock_slew]
 set part_split_clock_over [part_split_over $clock_pins $part_split_clock_slew]
+# PART_ECO_CLOCK_SPLIT 0 leaves every clock leaf as built (part_eco_9): the
+# fourth round's split moved the macros' and port registers' clocks
+# (part_eco_7: hold -26.5 ps at FF into the macros, port skew 51.6 ps).
+if {[env_var_equals PART_ECO_CLOCK_SPLIT 0]} {
+    puts "clock leaves left as built: [llength $clock_nets] with a sink over $part_split_clock_slew ps"
+    set clock_nets {}
+}
 puts "clock nets with a sink over $part_split_clock_slew ps: [llength $clock_nets]"
 set dbu [$block getDbUnitsPerMicron]
 foreach net $clock_nets {
