@@ -145,17 +145,22 @@ part-eco-round3:
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round2.odb PART_ECO_SPEF=build/signoff/mpa_part_round2/parasitics \
 	  PART_ECO_SPLIT=1
 
-# A fourth round splits the clock leaf that also feeds the macros' own clock
-# buffers, moving only its far sinks over the slew, and times the changed
-# nets on placement estimates, so that the design repair buffers the long
-# single wires (release_4: 101.9 ps of clock slew at TT on 4 pins of
-# clknet_leaf_29_clk_core_regs, 29 pins over the slew limit at SS).
+# A fourth round buffers the long single wires that the third leaves
+# (release_4: 29 pins over the slew limit at SS): a BUFx4f halfway to each
+# far load over 300 ps on the sign-off parasitics, with the changed nets
+# timed on placement estimates. Clock leaves stay as built, since splitting
+# the leaf that also feeds the macros' clock buffers moved the macros' and
+# port registers' clocks (part_eco_7: hold -26.5 ps at FF, port skew 51.6
+# ps). Hold is repaired to 5 ps here: at the flow's 10 ps the round repaired
+# again some 240 paths that sign-off reads at 7.8 ps or more, and their
+# hold cells' routed wires went over the slew limit (part_eco_7). On this
+# session's third round it left 10 pins over (part_eco_9).
 part-eco-round4:
 	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "run part-eco-round3 first"; exit 1; }
 	cp $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/5_route_round3.odb
 	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round3
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round3.odb PART_ECO_SPEF=build/signoff/mpa_part_round3/parasitics \
-	  PART_ECO_SPLIT=2
+	  PART_ECO_SPLIT=2 PART_ECO_CLOCK_SPLIT=0 HOLD_SLACK_MARGIN=5
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

@@ -100,9 +100,9 @@ release() {
 eco_part_v=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.v
 eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
 
-# 1. The partition to GDS with its three ECO rounds
+# 1. The partition to GDS with its four ECO rounds
 (
-    for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3; do
+    for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3 eco-round4; do
         flow part_$stage make part-$stage
     done
 )

@@ -128,10 +128,12 @@ bad inputs. It ends with `N passed, M failed`.
 Other targets: `make bench` (the bench runs), `make model` (cycle model and
 Murphi models), the partition's flow `make part-synth part-floorplan
 part-place part-cts part-grt part-route part-final`, its ECO stage `make
-part-eco-parasitics part-eco part-eco-round2 part-eco-round3` (repair on the
-routed database with the sign-off parasitics, in the third round also long
-clock leaves and nets split by location, the changed nets routed again, the
-result installed as the partition's final database), its views `make part-abstract`
+part-eco-parasitics part-eco part-eco-round2 part-eco-round3 part-eco-round4`
+(repair on the routed database with the sign-off parasitics, in the third
+round also long clock leaves and nets split by location, in the fourth long
+single wires buffered halfway with the changed nets timed on placement
+estimates, the changed nets routed again, the result installed as the
+partition's final database), its views `make part-abstract`
 (abstract LEF, Liberty models for SS, TT and FF in func, shift and the flow's
 mode, netlist, SPEF and GDS in build/mpa_part/views, one mode and corner a
 session), the top's flow `make top-synth top-floorplan top-place top-bumps
