@@ -55,6 +55,15 @@ Its summary lists five failed steps: the ECO partition's sign-off run, both
   `ms_data` paths up to 15.9 ps apart from flat. With the ECO partition,
   flat setup is -15.4 ps and hold -0.7 ps at FF on 8 endpoints.
 
+Since release_4 (not yet from a clean checkout): `make signoff` has a fourth
+partition ECO round that buffers the long single wires; on a later build of
+the partition it left 10 pins over the slew limit with every other group
+but clocks passing (runs part_eco_9, SIGNOFF OPEN, 27 groups passing).
+The late ECO on that build's third round met hold (+7.8 ps at FF, runs
+eco_part_3), and the top's `setup_ready` miss was traced to the window
+between setup at SS and hold at FF on clock paths without reconvergence
+credit (runs top_cts_13).
+
 signoff/pending gives each open item with its figure and cause.
 
 | target | specification | measured | run |
