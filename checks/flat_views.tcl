@@ -69,12 +69,23 @@ proc parse_report {lines} {
     }
     set launch [lrange $lines 0 $arrival]
     set capture [lrange $lines $arrival+1 $required]
+    # Taking the reference out of the arrival raises a setup slack and
+    # lowers a hold slack by as much, and the other way round for the
+    # required time.
+    set type ""
+    foreach line $lines {
+        regexp {^Path Type: (min|max)} $line -> type
+    }
+    if {$type eq ""} {
+        return {}
+    }
+    set sign [expr {$type eq "max" ? 1.0 : -1.0}]
     set offset 0.0
     if {[lsearch -regexp $launch {input external delay}] >= 0} {
-        set offset [expr {$offset + [reference $launch]}]
+        set offset [expr {$offset + $sign * [reference $launch]}]
     }
     if {[lsearch -regexp $capture {output external delay}] >= 0} {
-        set offset [expr {$offset - [reference $capture]}]
+        set offset [expr {$offset - $sign * [reference $capture]}]
     }
 
     # The data begins after the start register's clock pin, or at the

@@ -178,40 +178,98 @@ if {!$routed} {
 # clock's latency plus the library's check), at a range of input slews. In
 # top_route_3 a long top wire reached u_part7/scan_in[0] with a 2.5 ns slew,
 # which makes the partition's first buffer there 270 ps slower than after an
-# ideal edge. The clock ports stay ideal. Against flat timing at SS that
-# puts the model's clock about 5 ps early, which is pessimistic both for
-# setup into the partition and for hold out of it.
+# ideal edge.
+#
+# write_timing_model also times every arc from an ideal clock edge at the
+# clock port, while the top's tree reaches the partition's clock pins with a
+# slew of tens of ps (56 ps at u_part1 in top_cts_13 at SS), which makes the
+# partition's clock root slower. With the clock port ideal, the model's
+# clock is early: hold into the partition reads better on the view than
+# flat, and setup worse. So every check and every clocked output arc is
+# tabled by the clock pin's slew as well (related_pin_transition,
+# input_net_transition), and the top's timer reads it at the slew that its
+# own tree gives each partition. The clock slew moves the capture latency
+# alone, the same for every input slew (within 0.1 ps on four ms_data
+# inputs at FF), so the margins at the other clock slews are timed at one
+# input slew, 30 ps, and added as a shift. In views_1 (runs/README.rst) the
+# worst hold gap on the boundary paths went from 10.5 ps to 2.0 ps and the
+# worst setup gap from 6.8 ps to 5.4 ps.
 set slews {0 30 100 300 1000 3000}
+set clock_slews {0 30 60 100 200}
+set shift_slew 30
 sta::set_use_default_arrival_clock 1
 set inputs {}
+set clock_ports {}
 foreach port [all_inputs] {
     if {![sta::is_clock_src [sta::get_port_pin $port]]} {
         lappend inputs $port
+    } else {
+        lappend clock_ports $port
     }
 }
+if {![llength $clock_ports]} {
+    error "no clock ports"
+}
 set_input_delay 0 $inputs
-set margins {}
-foreach slew $slews {
-    set_input_transition $slew $inputs
-    foreach port $inputs {
-        foreach rf {rise fall} {
-            foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-                if {![$end is_check]} {
-                    continue
-                }
-                set side [$end min_max]
-                set data [$end data_arrival_time]
-                set latency [$end target_clk_delay]
-                set margin [expr {($side eq "max" ? $data - $latency : $latency - $data) + [$end margin]}]
-                set edge [$end target_clk_edge]
-                set key [list [get_full_name $port] [get_full_name [$edge clock]] \
-                             [string map {^ rise v fall} [$edge transition]] $side $rf]
-                if {![dict exists $margins $key $slew] || [dict get $margins $key $slew] < $margin} {
-                    dict set margins $key $slew $margin
+
+# Check margins of every input, keyed by port, clock, clock edge, side and
+# the input's edge, at each input slew in the list
+proc time_margins {inputs slews} {
+    set margins {}
+    foreach slew $slews {
+        set_input_transition $slew $inputs
+        foreach port $inputs {
+            foreach rf {rise fall} {
+                foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+                    if {![$end is_check]} {
+                        continue
+                    }
+                    set side [$end min_max]
+                    set data [$end data_arrival_time]
+                    set latency [$end target_clk_delay]
+                    set margin [expr {($side eq "max" ? $data - $latency : $latency - $data) + [$end margin]}]
+                    set edge [$end target_clk_edge]
+                    set key [list [get_full_name $port] [get_full_name [$edge clock]] \
+                                 [string map {^ rise v fall} [$edge transition]] $side $rf]
+                    if {![dict exists $margins $key $slew] || [dict get $margins $key $slew] < $margin} {
+                        dict set margins $key $slew $margin
+                    }
                 }
             }
         }
     }
+    return $margins
+}
+
+set_input_transition 0 $clock_ports
+set margins [time_margins $inputs $slews]
+set clock_margins {}
+foreach clock_slew [lrange $clock_slews 1 end] {
+    set_input_transition $clock_slew $clock_ports
+    dict set clock_margins $clock_slew [time_margins $inputs $shift_slew]
+}
+set_input_transition 0 $clock_ports
+
+# A check's margin at an input slew and a clock slew
+proc check_margin {key slew clock_slew} {
+    set margin [dict get $::margins $key $slew]
+    if {$clock_slew == 0} {
+        return $margin
+    }
+    expr {$margin + [dict get $::clock_margins $clock_slew $key $::shift_slew] - [dict get $::margins $key $::shift_slew]}
+}
+
+# A check is tabled when it was timed at every input slew and clock slew
+proc check_complete {key} {
+    if {![dict exists $::margins $key] || [dict size [dict get $::margins $key]] != [llength $::slews]} {
+        return 0
+    }
+    foreach clock_slew [lrange $::clock_slews 1 end] {
+        if {![dict exists $::clock_margins $clock_slew $key $::shift_slew]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # write_timing_model gives each output a single clocked arc, from the latest
@@ -223,31 +281,42 @@ foreach slew $slews {
 # the timer keeps one of two arcs that are alike in everything else. The
 # arrivals are read underated, as write_timing_model reads them, since the
 # top derates the partition's arcs like any cell's.
+# The arrivals are read at each clock slew of the list, as the checks are,
+# for the clocked arcs' second axis.
 unset_timing_derate
-sta::worst_slack_cmd max
-set shifts {}
-foreach port [all_outputs] {
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    foreach rf {rise fall} {
-        foreach side {min max} {
-            set paths [$vertex path_iterator $rf $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]
-                    || ![llength [get_clocks -quiet $clock]]} {
-                    continue
+proc time_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach port [all_outputs] {
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach rf {rise fall} {
+            foreach side {min max} {
+                set paths [$vertex path_iterator $rf $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]
+                        || ![llength [get_clocks -quiet $clock]]} {
+                        continue
+                    }
+                    set key [list [get_full_name $port] $clock [expr {$edge eq "^" ? "rise" : "fall"}] $rf $side]
+                    set time [$path arrival]
+                    if {![dict exists $arrivals $key]
+                        || ($side eq "min" ? $time < [dict get $arrivals $key] : $time > [dict get $arrivals $key])} {
+                        dict set arrivals $key $time
+                    }
                 }
-                set key [list [get_full_name $port] $clock [expr {$edge eq "^" ? "rise" : "fall"}] $rf $side]
-                set time [$path arrival]
-                if {![dict exists $shifts $key]
-                    || ($side eq "min" ? $time < [dict get $shifts $key] : $time > [dict get $shifts $key])} {
-                    dict set shifts $key $time
-                }
+                $paths finish
             }
-            $paths finish
         }
     }
+    return $arrivals
 }
+set shifts {}
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    dict set shifts $clock_slew [time_arrivals]
+}
+set_input_transition 0 $clock_ports
 
 # Liberty arcs, in the model's own time unit. In func mode no flop takes its
 # scan input, but the kit's scan flops keep their SI checks whatever SE is,
@@ -275,11 +344,62 @@ proc replace_values {line numbers} {
     regsub {values\("[^"]*"\)} $line "values(\"[join $numbers {,}]\")"
 }
 
+proc format_rows {rows} {
+    join [lmap row $rows { format {"%s"} [join $row {,}] }] {, }
+}
+
+# Two templates of two axes: the checks by the input's and the clock pin's
+# slews, and the clocked output arcs by their load and the clock pin's slew.
+# Each table gives its own first axis; the second is the clock slews.
 set template "check_slew"
+set clocked_template "load_clock_slew"
 set axis [join [lmap slew $slews { format %.5f $slew }] ", "]
+set clock_axis [join [lmap slew $clock_slews { format %.5f $slew }] ", "]
 set at [lsearch -regexp $lines {^\s*cell\s*\(}]
 set lines [linsert $lines $at "  lu_table_template($template) \{" \
-               "    variable_1 : constrained_pin_transition;" "    index_1(\"$axis\");" "  \}"]
+               "    variable_1 : constrained_pin_transition;" "    variable_2 : related_pin_transition;" \
+               "    index_1(\"$axis\");" "    index_2(\"$clock_axis\");" "  \}" \
+               "  lu_table_template($clocked_template) \{" \
+               "    variable_1 : total_output_net_capacitance;" "    variable_2 : input_net_transition;" \
+               "    index_1(\"1.00000, 10.00000\");" "    index_2(\"$clock_axis\");" "  \}"]
+
+# A clocked output arc with its delay tables shifted to the side's arrival
+# (max: the latest, as written; min: the earliest, for the early twin) at
+# each clock slew, against the latest arrival from an ideal clock edge that
+# write_timing_model timed the arc from.
+proc clocked_arc {group pin clock edge side} {
+    set arc {}
+    set table ""
+    foreach member $group {
+        if {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $member -> indent table]} {
+            if {$table in {cell_rise cell_fall}} {
+                set member [regsub {\(\w+\)} $member "($::clocked_template)"]
+            }
+        } elseif {$table in {cell_rise cell_fall} && [string match *index_1(* $member]} {
+            regexp {^(\s*)} $member -> indent
+            lappend arc $member "${indent}index_2(\"$::clock_axis\");"
+            continue
+        } elseif {$table in {cell_rise cell_fall} && [string match *values(* $member]} {
+            set rf [dict get {cell_rise rise cell_fall fall} $table]
+            set late [list $pin $clock $edge $rf max]
+            set key [list $pin $clock $edge $rf $side]
+            set shifts {}
+            foreach clock_slew $::clock_slews {
+                if {![dict exists $::shifts 0 $late] || ![dict exists $::shifts $clock_slew $key]} {
+                    error "no arrival at $pin from $clock for its arc at a clock slew of $clock_slew ps"
+                }
+                lappend shifts [expr {([dict get $::shifts $clock_slew $key] - [dict get $::shifts 0 $late]) * $::scale}]
+            }
+            set rows [lmap value [value_list $member] {
+                lmap shift $shifts { format %.5f [expr {$value + $shift}] }
+            }]
+            set member [regsub {values\("[^"]*"\)} $member "values([format_rows $rows])"]
+            set table ""
+        }
+        lappend arc $member
+    }
+    return $arc
+}
 
 set written {}
 set pin ""
@@ -322,7 +442,7 @@ foreach line $lines {
         foreach member $group {
             if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $member -> indent table]} {
                 set key [list $pin $clock $edge $side $table]
-                if {[dict exists $margins $key] && [dict size [dict get $margins $key]] == [llength $slews]} {
+                if {[check_complete $key]} {
                     set member [string map [list (scalar) ($template)] $member]
                 } else {
                     set table ""
@@ -330,10 +450,13 @@ foreach line $lines {
                 }
             } elseif {$table ne "" && [string match *values(* $member]} {
                 regexp {^(\s*)} $member -> indent
-                lappend checked "${indent}index_1(\"$axis\");"
-                set member [replace_values $member [lmap slew $slews {
-                    format %.5f [expr {[dict get $margins $key $slew] * $scale}]
-                }]]
+                lappend checked "${indent}index_1(\"$axis\");" "${indent}index_2(\"$clock_axis\");"
+                set rows [lmap slew $slews {
+                    lmap clock_slew $clock_slews {
+                        format %.5f [expr {[check_margin $key $slew $clock_slew] * $scale}]
+                    }
+                }]
+                set member "${indent}values([format_rows $rows]);"
                 set table ""
                 incr raised
             }
@@ -341,24 +464,10 @@ foreach line $lines {
         }
         set group $checked
     }
-    lappend written {*}$group
     if {$type in {rising_edge falling_edge} && $clock ne ""} {
+        lappend written {*}[clocked_arc $group $pin $clock $edge max]
         set twin {}
-        set table ""
-        foreach member $group {
-            regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $member -> table
-            if {[string match *values(* $member] && $table in {cell_rise cell_fall}} {
-                set rf [dict get {cell_rise rise cell_fall fall} $table]
-                set early [list $pin $clock $edge $rf min]
-                set late [list $pin $clock $edge $rf max]
-                if {![dict exists $shifts $early] || ![dict exists $shifts $late]} {
-                    error "no arrival at $pin from $clock for its $type arc"
-                }
-                set shift [expr {([dict get $shifts $early] - [dict get $shifts $late]) * $scale}]
-                set member [replace_values $member [lmap value [value_list $member] {
-                    format %.5f [expr {$value + $shift}]
-                }]]
-            }
+        foreach member [clocked_arc $group $pin $clock $edge min] {
             lappend twin $member
             if {[regexp {^(\s*)timing_type\s*:} $member -> indent]} {
                 lappend twin "${indent}when : \"[expr {$edge eq "rise" ? "" : "!"}]$related\";"
@@ -366,12 +475,14 @@ foreach line $lines {
         }
         lappend written {*}$twin
         incr twins
+    } else {
+        lappend written {*}$group
     }
     set group {}
 }
 write_lines $view_dir/$name.lib $written
-puts "$name.lib: $twins clocked arcs given an early twin, $raised check margins derated and tabled by input slew\
-    ($kept left as written), $dropped scan arcs taken out"
+puts "$name.lib: $twins clocked arcs given an early twin and tabled by clock slew, $raised check margins derated\
+    and tabled by input and clock slew ($kept left as written), $dropped scan arcs taken out"
 
 if {$mode eq "both" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/mpa_part.lef
