@@ -108,8 +108,13 @@ export SETUP_SLACK_MARGIN     = 0
 # flow's five rounds each), then fill. The stock metric reports are skipped
 # to save time; the project's own reports run after each stage.
 export SKIP_REPORT_METRICS    = 1
-# Global routing without the tree's non-default rules (grt_pre.tcl)
+# Global routing without the tree's non-default rules (grt_pre.tcl).
+# CLOCK_MIN_ROUTING_LAYER (M4, the platform's own lowest clock layer) routes
+# the nets between clock buffers on it and above, and holds the buffers and
+# gates in place through the repairs; it is left unset until a trial has
+# been routed and signed off (part_grt_7 in runs/README.rst).
 export PRE_GLOBAL_ROUTE_TCL   = $(PART_HOOKS)/grt_pre.tcl
+export CLOCK_MIN_ROUTING_LAYER ?=
 # With the platform's 25% reserve, 76 global cells in the north macro row
 # around bank pair 1's channel (x 30 to 50, y 80 to 120 um) overflowed by one
 # or two tracks after 30 extra passes (92 tracks in all); with 20%, two cells

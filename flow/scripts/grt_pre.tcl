@@ -37,3 +37,43 @@ if {[info exists ::env(GRT_WIRE_CAP_SCALE)]} {
     }
     puts "wire capacitance of $scaled layers scaled by $::env(GRT_WIRE_CAP_SCALE)"
 }
+
+# Clock nets on the level's lower-resistance layers. Left to the full range,
+# the router put more than half of the partition's clock wire on M2 and M3
+# (4,407 and 5,640 um of 19,249 um in part_eco_9), at two to four times the
+# resistance per um of M4 to M6, while the tree was built and balanced on an
+# M5 estimate. A clock net's delay then rested on its route:
+# clknet_0_u_link_rx/g_fifo[3].entry_clk read 60 ps more at FF in
+# part_eco_9 (236 um, 29 um of them on M3) than after the late ECO routed
+# it again (141 um). The router keeps this range only for nets that feed no
+# register's clock pin, so the leaves stay on the full range; and the
+# incremental routes after the repairs put those nets back on it too,
+# unless their buffers stay where they are (part_grt_7).
+if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)] && $::env(CLOCK_MIN_ROUTING_LAYER) ne ""} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    puts "clock nets routed on $::env(CLOCK_MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+
+# The clock buffers and gates keep their places through the repairs after
+# the global route, so that legalization leaves their nets alone.
+if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)] && $::env(CLOCK_MIN_ROUTING_LAYER) ne ""} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set out [$inst findITerm Y]
+        } elseif {[string match ICG* $master]} {
+            set out [$inst findITerm GCLK]
+        } else {
+            continue
+        }
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"
+            || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+    puts "$held clock buffers and gates held in place"
+}
