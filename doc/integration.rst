@@ -189,16 +189,20 @@ In shift mode every partition port has 4000 ps outside.
 Timing status
 -------------
 
-The partition's sign-off run after its three ECO rounds (part_eco_4) meets
-setup at SS by 10.7 ps and hold at FF by 9.7 ps in both modes. Its clock
-slew (99.4 ps at TT on 3 pins) and pin slew (31 pins) stay open. The top's
-(top_route_5) misses setup at SS by 84.5 ps on the spine's merge chain into
-the output register and meets hold at every corner (+0.6 ps at FF). Flat
-timing across both levels with every partition's parasitics reads the same
-setup miss and hold -0.3 ps at FF on one ``ms_data`` path into ``u_part1``.
-The partition's func and shift views agree with flat timing within 10 ps on
-every compared path but one shift-mode path to ``scan_out[36]``, 23.9 ps
-apart with 4.43 ns of slack.
+In the release run release_5 the partition's sign-off run after its four
+ECO rounds meets setup at SS by 3.6 ps and hold at FF by 7.8 ps in both
+modes; its clock slew (106.7 ps at TT on 4 pins) and pin slew (14 pins)
+stay open. The top meets setup at SS by 0.03 ps and hold at FF by 0.07 ps,
+with no room to spare, and fails port skew at SS (51.2 ps against 44.45)
+on the output register's groups at the east end. Flat timing across both
+levels with every partition's parasitics meets every slack (setup +1.5 ps
+at SS, hold +3.9 ps at SS and +5.0 ps at FF). The partition's func and
+shift views as that run wrote them agree with flat timing within 10 ps on
+every compared path but one ``ms_data`` hold path (10.1 ps) and two
+shift-mode paths to ``scan_out`` (about 35 ps, with 4.4 ns of slack); the
+views as the flow now writes them leave the two ``scan_out`` paths, 23.1
+and 24.6 ps apart, where a BUFx2 drives a long top wire (runs views_2).
+The timing model of an output driven so reads early by that much.
 
 Resets and scan
 ---------------

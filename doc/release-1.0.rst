@@ -8,9 +8,11 @@ frozen partition database, so the partition keeps its outline, pins and macro
 placement, and the top's own netlist and database are those of the build
 before the ECO.
 
-The release run is release_4, one ``SIGNOFF_RELEASE=1 make signoff`` from a
-clean checkout of 9ead027 (runs/release_4). The design is not signed off:
-both ``--release`` runs read SIGNOFF FAIL on the open items below.
+The release run is release_5, one ``SIGNOFF_RELEASE=1 make signoff`` from a
+clean checkout of ba413a0 (runs/release_5). The design is not signed off:
+the ``--release`` run of the ECO partition reads SIGNOFF FAIL on the open
+items below, and that of the top with it was still running when the run
+was recorded.
 
 Contents
 --------
@@ -43,7 +45,7 @@ How it was built
 From a clean checkout of the release commit:
 
 1. ``SIGNOFF_RELEASE=1 make signoff`` takes the partition to GDS with its
-   three ECO rounds, then builds the top (views, top to GDS, the top's ECO
+   four ECO rounds, then builds the top (views, top to GDS, the top's ECO
    stage) beside the partition's sign-off and the late ECO: ``make eco-rtl``
    and ``make eco-part`` apply the ECO patches to a copy of the sources and
    the new compares to the frozen partition database, ``make eco-part-count``
@@ -69,16 +71,16 @@ What is not signed off
      - status
    * - frozen partition and top
      - ``make signoff`` (``signoff/mpa_part.toml``, ``signoff/mpa_top.toml``)
-     - SIGNOFF OPEN at both levels: partition clock slew and pin slew; top setup -14.9 ps at SS, IR 2.44% / 2.51%, levels
+     - partition SIGNOFF OPEN: clock slew 106.7 ps, 14 slew pins; top SIGNOFF FAIL: port skew 51.2 ps against 44.45, and its slack row, which setup now meets (+0.03 ps); IR 2.44% / 2.51% and levels open
    * - ECO partition
      - ``signoff run signoff/mpa_part_eco.toml --release``
-     - SIGNOFF FAIL: the frozen partition's clock and pin slew, hold -0.7 ps at FF on one scan link; 138 of 33,861 cells changed (0.41%)
+     - SIGNOFF FAIL: the frozen partition's clock slew and 5 slew pins, and the slack row that it now meets (setup +8.3 ps, hold +6.9 ps); 181 of 33,845 cells changed (0.53%)
    * - top with the ECO partition
      - ``signoff run signoff/mpa_top_eco.toml --release``
-     - SIGNOFF FAIL: setup -14.9 ps at SS, IR, levels; record passes
+     - not recorded (still running); its run without the release bars reads as the top: port skew, IR, levels
    * - flat timing
      - ``make flat-timing``
-     - fails: setup -20.3 ps at SS; views up to 15.9 ps apart from flat on hold
+     - every slack met; views apart from flat on 4 paths (one hold path 10.1 ps, two shift paths to ``scan_out`` about 35 ps)
    * - scan shift
      - ``make check-scan-part check-scan-top``
      - passes, 56 chains

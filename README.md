@@ -9,91 +9,92 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/release_4/top_final.png" width="600" alt="routed top">
+<img src="runs/release_5/top_final.png" width="600" alt="routed top">
 
-The routed top with the ECO partition (runs/release_4): eight partitions in
-two rows, the lower row mirrored, the spine between them with each column's
-register stacks under its partitions' `pair_data` pins, and the output FIFO
-at the east end against the setup pins. The clock ports enter on the north
-edge above the root of the clock H-tree (runs/release_4/top_clock_tree.png),
-and runs/release_4/part_final.png shows the routed partition.
+The routed top (runs/release_5): eight partitions in two rows, the lower row
+mirrored, the spine between them with each column's register stacks under
+its partitions' `pair_data` pins, and the output FIFO at the east end
+against the setup pins. The clock ports enter on the north edge above the
+root of the clock H-tree (runs/release_5/top_clock_tree.png), and
+runs/release_5/part_final.png shows the routed partition.
 
 ## Status
 
 The design is **not signed off**. Neither level has SIGNOFF PASS.
 
-Every figure below comes from the release run release_4: one
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 9ead027, with
-build/ linked under /var/cache and empty, which built both levels, the late
-ECO and the hand-off views and ran every check (runs/release_4, 5 h 40 min).
-Its summary lists five failed steps: the ECO partition's sign-off run, both
-`--release` runs and flat timing on both builds.
+Every figure below comes from the release run release_5: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of ba413a0, with
+build/ linked under /var/cache and empty, which built both levels with the
+fourth partition ECO round, the late ECO and the hand-off views and ran
+every check (runs/release_5; 5 h 3 min to the end of the last sign-off run,
+with the top's `--release` run with the ECO partition still running when
+the record was written).
 
 - Partition (`mpa_part`): SIGNOFF OPEN, 26 check groups passing, setup
-  +9.0 ps at SS and hold +8.2 ps at FF in both modes among them. Clock slew
-  (101.9 ps at TT on 4 pins of one leaf that also drives the macros' clock
-  buffers) and pin slew (29 pins, worst 464.7 ps, long wires behind scan
-  flops and hold buffers in the link receiver) stay open.
-- Top (`mpa_top`): SIGNOFF OPEN, 26 check groups passing, clocks, DRC, LVS,
-  electrical and hold (+5.0 ps at FF) among them. Open: setup -14.9 ps at SS
-  on 152 endpoints (`setup_ready` into the output register), the static drop
-  (2.44% on VDD, 2.51% on VSS against 2.0%) and levels, which follows the
-  partition.
-- Late ECO: 138 of 33,861 placed cells changed (0.41%, limit 3%), outline,
-  1,000 pins and 18 macros unchanged. The ECO partition's run is SIGNOFF
-  FAIL: besides the frozen partition's clock and pin slew, hold misses by
-  0.7 ps at FF on one scan link in the link receiver, which is now listed.
-  The top with the ECO partition is SIGNOFF OPEN with the top's own three
-  items.
-- Release bars: `signoff run --release` on `mpa_part_eco` and `mpa_top_eco`
-  both read SIGNOFF FAIL on the open items above; the record check passes
-  on both (runs/release_4/release_part_eco.txt, release_top_eco.txt).
+  +3.6 ps at SS and hold +7.8 ps at FF in both modes among them. Clock slew
+  (106.7 ps at TT on 4 pins of one leaf that also drives the macros' clock
+  buffers) and pin slew (14 pins, worst 518.6 ps: wires into the fourth
+  round's halfway buffers from SDFHx1 scan flops, scan links and hold
+  buffers in the link receiver) stay open.
+- Top (`mpa_top`): SIGNOFF FAIL. Setup now meets (+0.03 ps at SS, hold
+  +0.07 ps at FF), so its pending row has to go; clocks fail on port skew
+  (51.2 ps at SS against 44.45 on 41 of 896 port registers, the output
+  register's groups at the east end), which this build brought in and
+  which is now listed. The static drop (2.44% on VDD, 2.51% on VSS against
+  2.0%) and levels, which follows the partition, stay open.
+- Late ECO: 181 of 33,845 placed cells changed (0.53%, limit 3%), outline,
+  1,000 pins and 18 macros unchanged. The ECO partition meets setup
+  (+8.3 ps) and hold (+6.9 ps); its run fails only on its slack row, which
+  nothing fails under any more and which is now taken out, and is
+  otherwise open on the frozen partition's clock and pin slew (5 pins).
+  The top with the ECO partition reads as the top.
+- Release bars: `signoff run --release` on `mpa_part_eco` reads SIGNOFF
+  FAIL on the open items (runs/release_5/release_part_eco.txt).
 - Own scripts: scan shift passes all 56 chains and the reset simulation
   passes at both levels on both builds; every target of the targets script
-  is met. Flat timing misses setup by 20.3 ps at SS (the same path as the
-  top's), hold passes (+5.0 ps at FF), and the views read hold on 19
-  `ms_data` paths up to 15.9 ps apart from flat. With the ECO partition,
-  flat setup is -15.4 ps and hold -0.7 ps at FF on 8 endpoints.
+  is met. Flat timing meets every slack (setup +1.5 ps at SS, hold +3.9 ps
+  at SS and +5.0 ps at FF; with the ECO partition +3.7, +0.3 and +2.6 ps),
+  but its view comparison fails on 4 paths (one `ms_data` hold path
+  10.1 ps apart, two shift paths to `scan_out` 33.5 and 35.1 ps apart).
 
-Since release_4 (not yet from a clean checkout): `make signoff` has a fourth
-partition ECO round that buffers the long single wires; on a later build of
-the partition it left 10 pins over the slew limit with every other group
-but clocks passing (runs part_eco_9, SIGNOFF OPEN, 27 groups passing).
-The late ECO on that build's third round met hold (+7.8 ps at FF, runs
-eco_part_3), and the top's `setup_ready` miss was traced to the window
-between setup at SS and hold at FF on clock paths without reconvergence
-credit (runs top_cts_13).
+Since release_5 (not yet from a clean checkout): the partition's views
+carry the clock pin's slew and the flat comparison takes a port budget's
+reference out of a hold slack with the right sign (runs views_1); on
+release_5's build that leaves only the two `scan_out` paths, 23.1 and
+24.6 ps apart (runs views_2). An option to keep the partition's clock nets
+between buffers on M4 to M6 is in the flow but off (runs part_grt_7).
+
 
 signoff/pending gives each open item with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.599 | sign-off bench, release_4 |
-| sustained rate, ECO RTL | at least 1.5 triangles a clock | 1.599 | sign-off bench of the ECO partition, release_4 |
+| sustained rate, opt64 workload | at least 1.5 triangles a clock | 1.599 | sign-off bench, release_5 |
+| sustained rate, ECO RTL | at least 1.5 triangles a clock | 1.599 | sign-off bench of the ECO partition, release_5 |
 | vertex path, stores preloaded | at least 1.6 triangles a clock | 1.816 | cycle model, `make model-cycle` |
 | primitive read to `setup_data` | at most 9 cycles | 8; idle-engine rule (C + 12) met with no cycle to spare | bench `+test=latency` |
-| partition cells | about 26,000 | 26,510 synthesized; 33,861 placed after the ECO rounds | release_4 |
-| top's own cells | about 25,000 (plan; requirements' first estimate 14,000) | 27,568 synthesized | release_4 |
-| macros | 144 | 144 (8 x 18) | release_4 |
-| partition utilization | 52% within 2 points | 51.5% routed (cells, macros and taps over core) | release_4 |
-| partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_4 |
-| block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_4 |
-| scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_4 |
-| setup at SS, partition | 0 or better | +9.0 ps (sign-off) | release_4 |
-| hold at FF, partition | 0 or better | +8.2 ps (sign-off); ECO partition -0.7 ps on one scan link (open) | release_4 |
-| clock slew, partition | at most 60 ps at TT | 101.9 ps on 4 pins (open) | release_4 |
-| pin slew, partition | at most 320 ps | 29 pins over, worst 464.7 ps (open) | release_4 |
-| setup at SS, top | 0 or better | -14.9 ps on 152 endpoints, `setup_ready` into the output register (open) | release_4 |
-| hold, top | 0 or better | +5.0 ps at FF (sign-off); +4.1 ps with the ECO partition | release_4 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | pass | release_4 |
-| flat timing | 0 or better | setup -20.3 ps at SS (open); hold +5.0 ps at FF; with the ECO partition setup -15.4 ps, hold -0.7 ps | release_4 |
-| clock at the partitions' pins | within 27 ps of each other and of the top's registers | 4.7 ps apart; partitions 4.2 to 9.0 ps after the top's mean | release_4 |
-| routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_4 |
-| SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.3%) | release_4 |
-| static IR drop, partition | 1.0% | passes (sign-off ir group; macro power as specified, an estimate) | release_4 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_4 |
-| ECO changed cells | at most 3% of the partition's | 0.41% (138 of 33,861: 96 added, 42 resized) | release_4 |
-| sign-off | SIGNOFF PASS | partition OPEN; top OPEN; ECO partition FAIL (one hold link); top with the ECO partition OPEN; both `--release` runs FAIL | release_4 |
+| partition cells | about 26,000 | 26,510 synthesized; 33,845 placed after the four ECO rounds | release_5 |
+| top's own cells | about 25,000 (plan; requirements' first estimate 14,000) | 27,568 synthesized | release_5 |
+| macros | 144 | 144 (8 x 18) | release_5 |
+| partition utilization | 52% within 2 points | 51.5% routed (cells, macros and taps over core) | release_5 |
+| partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
+| block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
+| scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
+| setup at SS, partition | 0 or better | +3.6 ps (sign-off); ECO partition +8.3 ps | release_5 |
+| hold at FF, partition | 0 or better | +7.8 ps (sign-off); ECO partition +6.9 ps | release_5 |
+| clock slew, partition | at most 60 ps at TT | 106.7 ps on 4 pins (open) | release_5 |
+| pin slew, partition | at most 320 ps | 14 pins over, worst 518.6 ps (open); ECO partition 5 pins | release_5 |
+| setup at SS, top | 0 or better | +0.03 ps | release_5 |
+| hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew passes; port skew 51.2 ps on 41 of 896 port registers at the east end (fails, now listed) | release_5 |
+| flat timing | 0 or better | setup +1.5 ps at SS, hold +3.9 ps at SS and +5.0 ps at FF; with the ECO partition +3.7, +0.3, +2.6 ps; views apart on 4 paths (open) | release_5 |
+| clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
+| routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
+| SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
+| static IR drop, partition | 1.0% | passes (sign-off ir group; macro power as specified, an estimate) | release_5 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_5 |
+| ECO changed cells | at most 3% of the partition's | 0.53% (181 of 33,845: 96 added, 85 resized) | release_5 |
+| sign-off | SIGNOFF PASS | partition OPEN; top FAIL (port skew, and its met slack row); ECO partition FAIL (its met slack row), open otherwise; top with the ECO partition as the top; `--release` of the ECO partition FAIL | release_5 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
