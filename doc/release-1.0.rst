@@ -10,9 +10,7 @@ before the ECO.
 
 The release run is release_5, one ``SIGNOFF_RELEASE=1 make signoff`` from a
 clean checkout of ba413a0 (runs/release_5). The design is not signed off:
-the ``--release`` run of the ECO partition reads SIGNOFF FAIL on the open
-items below, and that of the top with it was still running when the run
-was recorded.
+both ``--release`` runs read SIGNOFF FAIL on the open items below.
 
 Contents
 --------
@@ -77,7 +75,7 @@ What is not signed off
      - SIGNOFF FAIL: the frozen partition's clock slew and 5 slew pins, and the slack row that it now meets (setup +8.3 ps, hold +6.9 ps); 181 of 33,845 cells changed (0.53%)
    * - top with the ECO partition
      - ``signoff run signoff/mpa_top_eco.toml --release``
-     - not recorded (still running); its run without the release bars reads as the top: port skew, IR, levels
+     - SIGNOFF FAIL: port skew 51.2 ps at SS, IR 2.44% / 2.51%, levels, and the slack row that setup now meets; record passes
    * - flat timing
      - ``make flat-timing``
      - every slack met; views apart from flat on 4 paths (one hold path 10.1 ps, two shift paths to ``scan_out`` about 35 ps)

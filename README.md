@@ -26,9 +26,9 @@ Every figure below comes from the release run release_5: one
 `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of ba413a0, with
 build/ linked under /var/cache and empty, which built both levels with the
 fourth partition ECO round, the late ECO and the hand-off views and ran
-every check (runs/release_5; 5 h 3 min to the end of the last sign-off run,
-with the top's `--release` run with the ECO partition still running when
-the record was written).
+every check (runs/release_5, 6 h 0 min). Its summary lists seven failed
+steps: the sign-off runs of the top, the top with the ECO partition and
+the ECO partition, both `--release` runs and flat timing on both builds.
 
 - Partition (`mpa_part`): SIGNOFF OPEN, 26 check groups passing, setup
   +3.6 ps at SS and hold +7.8 ps at FF in both modes among them. Clock slew
@@ -48,8 +48,9 @@ the record was written).
   nothing fails under any more and which is now taken out, and is
   otherwise open on the frozen partition's clock and pin slew (5 pins).
   The top with the ECO partition reads as the top.
-- Release bars: `signoff run --release` on `mpa_part_eco` reads SIGNOFF
-  FAIL on the open items (runs/release_5/release_part_eco.txt).
+- Release bars: `signoff run --release` on `mpa_part_eco` and `mpa_top_eco`
+  both read SIGNOFF FAIL on the open items and the met slack rows
+  (runs/release_5/release_part_eco.txt, release_top_eco.txt).
 - Own scripts: scan shift passes all 56 chains and the reset simulation
   passes at both levels on both builds; every target of the targets script
   is met. Flat timing meets every slack (setup +1.5 ps at SS, hold +3.9 ps
@@ -94,7 +95,7 @@ signoff/pending gives each open item with its figure and cause.
 | static IR drop, partition | 1.0% | passes (sign-off ir group; macro power as specified, an estimate) | release_5 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_5 |
 | ECO changed cells | at most 3% of the partition's | 0.53% (181 of 33,845: 96 added, 85 resized) | release_5 |
-| sign-off | SIGNOFF PASS | partition OPEN; top FAIL (port skew, and its met slack row); ECO partition FAIL (its met slack row), open otherwise; top with the ECO partition as the top; `--release` of the ECO partition FAIL | release_5 |
+| sign-off | SIGNOFF PASS | partition OPEN; top FAIL (port skew, and its met slack row); ECO partition FAIL (its met slack row), open otherwise; top with the ECO partition as the top; both `--release` runs FAIL | release_5 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
