@@ -145,16 +145,20 @@ top-eco-parasitics:
 	rm -f $(TOP_RESULTS)/6_final_pre_eco.*
 	signoff run signoff/mpa_top.toml -j 8 --only parasitics --out build/signoff/mpa_top_pre_eco
 
+TOP_ECO_FROM   ?= ../base/5_route.odb
+TOP_ECO_IF_NEEDED ?= 0
+export TOP_ECO_IF_NEEDED
+
 top-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "run top-final first"; exit 1; }
 	@test -f $(TOP_ECO_SPEF)/SS.spef -a -f $(TOP_ECO_SPEF)/FF.spef || { echo "no sign-off parasitics in $(TOP_ECO_SPEF)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	rm -f $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/eco_unroute.txt
+	rm -f $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/eco_unroute.txt $(TOP_ECO_RESULTS)/eco_nothing.txt
 	# A detailed route stopped on a pin without an access point (DRT-1231)
 	# runs the ECO again with that pin's cell unrouted too, up to three times.
 	for try in 1 2 3 4; do \
-	  $(TOP_ECO_ORFS) TOP_ECO_FROM=../base/5_route.odb TOP_ECO_SLOW_SPEF=$(CURDIR)/$(TOP_ECO_SPEF)/SS.spef \
+	  $(TOP_ECO_ORFS) TOP_ECO_FROM=$(TOP_ECO_FROM) TOP_ECO_SLOW_SPEF=$(CURDIR)/$(TOP_ECO_SPEF)/SS.spef \
 	    TOP_ECO_FAST_SPEF=$(CURDIR)/$(TOP_ECO_SPEF)/FF.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && break; \
 	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_ECO_LOGS)/5_4_eco.log | \
@@ -163,15 +167,34 @@ top-eco:
 	  cat $(TOP_ECO_RESULTS)/eco_unroute_new.txt >> $(TOP_ECO_RESULTS)/eco_unroute.txt; \
 	  echo "top-eco: try $$try stopped on DRT-1231, again with $$(wc -l < $(TOP_ECO_RESULTS)/eco_unroute.txt) cells unrouted"; \
 	done
-	@test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "the ECO wrote no database"; exit 1; }
-	$(TOP_ECO_ORFS) do-finish
-	$(TOP_ECO_ORFS) do-gds
-	for kind in odb gds v spef sdc def; do \
-	  { test -f $(TOP_RESULTS)/6_final_pre_eco.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_pre_eco.$$kind; } && \
-	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
-	done
-	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_REPORTS)/top_final.png \
-	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/scripts/top_image.tcl
+	# A later round that finds nothing to mend (TOP_ECO_IF_NEEDED) leaves
+	# the top's final database as it was.
+	if [ -f $(TOP_ECO_RESULTS)/eco_nothing.txt ]; then \
+	  cat $(TOP_ECO_RESULTS)/eco_nothing.txt; \
+	  cp $(TOP_ECO_RESULTS)/$(TOP_ECO_FROM) $(TOP_ECO_RESULTS)/5_route.odb; \
+	else \
+	  test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "the ECO wrote no database"; exit 1; }; \
+	  $(TOP_ECO_ORFS) do-finish && $(TOP_ECO_ORFS) do-gds || exit 1; \
+	  for kind in odb gds v spef sdc def; do \
+	    { test -f $(TOP_RESULTS)/6_final_pre_eco.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_pre_eco.$$kind; } && \
+	    cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
+	  done; \
+	  TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_REPORTS)/top_final.png \
+	    QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/scripts/top_image.tcl || exit 1; \
+	fi
+
+# A second round on the first round's routed result and its own
+# extraction, only if that misses. The first round's detailed route also
+# moved wires of nets that it had not changed and had timed on the earlier
+# extraction: on dev_6's top the spine net u_spine_merge.chain[4][359] into
+# the FIFO's entries came 10.8 ps faster at FF, and hold read -3.6 ps in
+# sign-off against the round's own +4.1 ps.
+top-eco-round2:
+	@test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "run top-eco first"; exit 1; }
+	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_round1.odb
+	signoff run signoff/mpa_top.toml -j 8 --only parasitics --out build/signoff/mpa_top_round1
+	$(MAKE) -f flow/top.mk top-eco TOP_ECO_FROM=5_route_round1.odb \
+	  TOP_ECO_SPEF=build/signoff/mpa_top_round1/parasitics TOP_ECO_IF_NEEDED=1
 
 # Floorplan rules on the placed database and the flow's settings
 top-check:

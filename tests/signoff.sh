@@ -127,7 +127,7 @@ fi
     flow top_floorplan make top-floorplan
     flow top_bumps make top-bumps
     flow top_place make top-place
-    for stage in cts grt route final eco-parasitics eco; do
+    for stage in cts grt route final eco-parasitics eco eco-round2; do
         flow top_$stage make top-$stage
     done
 ) &
@@ -189,7 +189,7 @@ fi
 
 # Every step of the run, so that one that did not run counts as failed
 not_run part_views top_synth top_floorplan top_bumps top_place top_cts top_grt top_route top_final \
-    top_eco-parasitics top_eco \
+    top_eco-parasitics top_eco top_eco-round2 \
     signoff_part scan_shift_part reset_part eco_rtl eco_bench eco_bench_frozen eco_part eco_part_count \
     signoff_part_eco eco_part_views scan_shift_part_eco reset_part_eco \
     signoff_top eco_top_gds signoff_top_eco scan_shift_top reset_top flat_timing targets \

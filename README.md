@@ -175,8 +175,9 @@ partition's final database), its views `make part-abstract`
 mode, netlist, SPEF and GDS in build/mpa_part/views, one mode and corner a
 session), the top's flow `make top-synth top-floorplan top-place top-bumps
 top-cts top-grt top-route top-final`, its ECO stage `make top-eco-parasitics
-top-eco` (the clock branches matched again on the routed wires, repair, the
-changed nets routed again), a design-time IR estimate of the top's grid
+top-eco top-eco-round2` (repair on the sign-off parasitics, the changed nets
+routed again; the second round runs on the first's own extraction and
+changes nothing if setup and hold are met there), a design-time IR estimate of the top's grid
 `make top-ir-estimate`, the late ECO `make eco-rtl eco-bench eco-part
 eco-part-count eco-part-views eco-top-gds` (eco/) and the hand-off views
 `make handoff`.
