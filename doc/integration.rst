@@ -256,7 +256,9 @@ drop has to be judged again.
    * - M6
      - 0.288 um pairs every 10.8 um, one more pair over the middle of the
        spine, and the core ring
-     - 0.288 um pairs every 5.4 um, which are the partition's power pins
+     - 0.288 um pairs every 5.4 um, cut in five pieces across the width
+       (0.576 um cuts midway between the top's M7 straps), which are the
+       partition's power pins
    * - M7
      - 0.544 um straps at a fourteenth of the column pitch (11.016 um) and
        seven more about each partition's centre line, joined to its M6 pins,
@@ -276,12 +278,14 @@ each 64x64 register file at 1.5 mW and each 128x64 at 2 mW.
 
 The partition drops 0.93% from its pins (part_eco_4) and draws 146.3 mW on
 the bench's workload. The top's sign-off counts that power at the middle of
-every partition's M6 pins, on the partition's centre line. On this grid and
-bump map the top drops 2.44% on VDD and 2.51% on VSS there (runs
-top_route_7, sign-off's ir group), against 2.0%, and 8.74% and 6.32% on the
-grid before it (top_route_5). M8 and M9 are at the deck's widest and
-closest, so the rest needs bumps denser than the 40 um array near the
-centre lines, or the partition's M6 pins in shorter pieces (runs top_ir_2).
+each of the partition's M6 pin shapes. With whole-width pins those all lay
+on the partition's centre line, and the top dropped 2.44% on VDD and 2.51%
+on VSS there (runs top_route_7, sign-off's ir group), against 2.0%, with M8
+and M9 at the deck's widest and closest. In five pieces the same current
+comes in over the partition's width: on a top rebuilt with the cut pins the
+top's sign-off read 1.12% on VDD and 0.97% on VSS, and the partition's own
+run 0.94% and 0.75% (runs top_ir_3; estimates, with the partition's power
+from its own run).
 
 Estimates
 ---------

@@ -213,15 +213,20 @@ Partitions route on M1 to M6 with their power pins on M6. The top routes signals
 up to M7 and carries power on M8 and M9, joined to every partition's M6 pins.
 The top's feed points are modelled as a 40 um staggered bump array. The 3%
 static IR-drop limit is shared between the levels because their drops add:
-1.0% inside a partition and 2.0% for the top. Sign-off draws each
-partition's 146 mW at the middle of its M6 pins, which lie on the
-partition's vertical centre line, so the top's grid and bumps are laid out
-against those lines: seven M7 straps about each centre line besides the
-regular ones, M8 and M9 at the deck's widest, and the bump array shifted so
-that a bump of each net lies close to every line (runs/top_ir_2,
-top_route_7). The top then drops 2.44% on VDD and 2.51% on VSS, over its
-2.0%; a bump array denser than 40 um near the centre lines would be needed
-to close it.
+1.0% inside a partition and 2.0% for the top. Sign-off draws a hardened
+block's current at the middle of each of its pin shapes. With M6 pins the
+whole width of the partition, that put each partition's 146 mW on its
+vertical centre line, and the top dropped 2.44% on VDD and 2.51% on VSS
+there (top_route_7) with M8 and M9 at the deck's widest. The partition's M6
+straps, and so its pins, are therefore cut in five pieces across the width
+(flow/scripts/part_pdn_pieces.tcl), the cuts midway between the top's M7
+straps, so that each piece's current comes in over its own fifth of the
+partition. The top's grid keeps seven M7 straps about each centre line
+besides the regular ones, and the bump array shifted so that a bump of
+each net lies close to every line. On a top rebuilt with the cut pins the
+top's sign-off read 1.12% on VDD and 0.97% on VSS, and the partition's own
+0.94% and 0.75% (runs top_ir_3, estimates: partition power from its own run
+with macro power as specified).
 
 The measured sizes (partition outline, spine height, channel widths) and their
 derivations are in the Status section.

@@ -74,9 +74,11 @@ if {min($phase, 10.8 - $phase) > 2 * $pair} {
 }
 
 # M7 over the partitions. Sign-off draws a partition's current at the middle
-# of each of its M6 pins, on the column's centre line, so a VDD strap lies on
-# every centre line with VSS 0.704 um to each side and one more strap of each
-# net beyond. The regular pitch is a fourteenth of the column pitch
+# of each of its M6 pins. With whole-width pins that was the column's centre
+# line, so a VDD strap lies on every centre line with VSS 0.704 um to each
+# side and one more strap of each net beyond. The partition's pins now come in
+# five pieces (part_pdn_pieces.tcl), whose cuts lie midway between this
+# pattern's straps. The regular pitch is a fourteenth of the column pitch
 # (11.016 um), so the pattern repeats exactly in every column.
 set m7_pitch [expr {$column_pitch / 14}]
 add_pdn_stripe -grid top -layer M7 -nets VDD -width 0.544 -pitch [format %.3f $m7_pitch] \
