@@ -152,7 +152,11 @@ part-eco-round3:
 # the leaf that also feeds the macros' clock buffers moved the macros' and
 # port registers' clocks (part_eco_7: hold -26.5 ps at FF, port skew 51.6
 # ps); only a register whose clock pin lies far from its leaf's driver
-# moves to a nearer leaf of the same parent (dev_6). Hold is repaired to 5 ps here: at the flow's 10 ps the round repaired
+# moves to a nearer leaf of the same parent (dev_6), and a leaf copy whose
+# registers all lie far from it moves to them (clean_7). A scan chain's end
+# flop whose clock stands over 35 ps from the mean gives its place to a free
+# register near the mean (part_eco_chain_ends.tcl; release_7's chain 4 head,
+# port skew 48.6 -> 23.1 ps in part_eco_12). Hold is repaired to 5 ps here: at the flow's 10 ps the round repaired
 # again some 240 paths that sign-off reads at 7.8 ps or more, and their
 # hold cells' routed wires went over the slew limit (part_eco_7). On this
 # session's third round it left 10 pins over (part_eco_9).

@@ -17,11 +17,13 @@ set part_split_free {}
 # with every sink near it, and moves only a far group that holds a sink over
 # the slew: part_eco_6 moved every far group of such a leaf, the link
 # receiver's input registers among them, and their hold on ms_data failed.
-# Its clock threshold is 70 ps at SS, since leaves whose sinks read 62 to
-# 70 ps at SS stay under the 60 ps limit at TT (part_eco_5).
+# Its clock threshold is 60 ps at SS: a leaf whose slew is mostly its wire's
+# reads nearly the same at TT, since one set of RC rules serves every corner
+# (clean_7: four registers on the third round's eco_clock_copy_4 read 65.6 ps
+# at SS and 62.0 ps at TT; part_eco_5's leaves, with 70 ps, read under 60).
 set part_split_round4 [env_var_equals PART_ECO_SPLIT 2]
 if {$part_split_round4} {
-    set part_split_clock_slew 70.0
+    set part_split_clock_slew 60.0
 }
 
 proc part_split_centre {inst} {
@@ -227,6 +229,7 @@ if {[env_var_equals PART_ECO_CLOCK_SPLIT 0]} {
     # buffers and every sink near it.
     set dbu [$block getDbUnitsPerMicron]
     set moved_sinks 0
+    set moved_drivers 0
     foreach net $clock_nets {
         lassign [part_split_loads $net] driver loads
         if {$driver eq "NULL"} {
@@ -299,8 +302,52 @@ if {[env_var_equals PART_ECO_CLOCK_SPLIT 0]} {
             puts [format "  %s: %s moved to %s, %.1f um from its driver instead of %.1f um" \
                 [$net getName] $name [$other_net getName] [expr {$distance / double($dbu)}] [expr {$own / double($dbu)}]]
         }
+        # A leaf whose registers all lie in one group far from its driver,
+        # and that feeds no other buffer of the tree, has its driver moved
+        # to the group: the third round puts a leaf's copy halfway between
+        # the leaf's driver and the far group, and on clean_7's routes
+        # eco_clock_copy_4 sat 33 um from its four registers (62.0 ps at TT).
+        # Only the clock pins are judged for slew, so the copy's longer
+        # input wire from its parent is allowed.
+        lassign [part_split_loads $net] driver loads
+        if {![llength $loads] || [part_split_drives_tree $net]
+            || ![part_split_single_input [$driver_inst getMaster]]} {
+            continue
+        }
+        set registers 1
+        set slow 0
+        foreach load $loads {
+            set inst [[lindex $load 0] getInst]
+            if {![[$inst getMaster] isSequential]} {
+                set registers 0
+            }
+            if {[dict exists $part_split_clock_over \
+                    [string map {\\ {}} [$inst getName]]/[[[lindex $load 0] getMTerm] getName]]} {
+                set slow 1
+            }
+        }
+        lassign [part_split_groups $origin $loads [expr {$part_split_clock_reach * $dbu}]] near groups
+        if {!$registers || !$slow || [llength $near] || [llength $groups] != 1} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach load [lindex $groups 0] {
+            set x [expr {$x + [lindex $load 1 0]}]
+            set y [expr {$y + [lindex $load 1 1]}]
+        }
+        set count [llength [lindex $groups 0]]
+        set location [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+        $driver_inst setLocation {*}$location
+        lappend part_split_free [$driver_inst getName]
+        incr moved_drivers
+        puts "  [$net getName]: driver [$driver_inst getName] moved to its $count registers at [lmap value $location {expr {$value / double($dbu)}}] um"
     }
-    puts "clock leaves: $moved_sinks far register clock pins moved to a nearer leaf of their parent"
+    puts "clock leaves: $moved_sinks far register clock pins moved to a nearer leaf of their parent, $moved_drivers drivers moved to their registers"
+
+    # Chain ends far from the mean of the level's clock (port skew)
+    source [file join [file dirname [info script]] part_eco_chain_ends.tcl]
+
     set clock_nets {}
 }
 puts "clock nets with a sink over $part_split_clock_slew ps: [llength $clock_nets]"
