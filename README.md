@@ -20,77 +20,58 @@ runs/release_5/part_final.png shows the routed partition.
 
 ## Status
 
-The design is **not signed off**. Neither level has SIGNOFF PASS.
+The design is **not signed off**. Neither level has SIGNOFF PASS from a
+release run.
 
-Every figure below comes from the release run release_5: one
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of ba413a0, with
-build/ linked under /var/cache and empty, which built both levels with the
-fourth partition ECO round, the late ECO and the hand-off views and ran
-every check (runs/release_5, 6 h 0 min). Its summary lists seven failed
-steps: the sign-off runs of the top, the top with the ECO partition and
-the ECO partition, both `--release` runs and flat timing on both builds.
+The last release run, release_7 (`SIGNOFF_RELEASE=1 make signoff` from a
+clean checkout of 4612021, build/ under /var/cache and empty), had not
+reached the top's sign-off when this status was written
+(runs/README.rst, release_7). Its partition, late ECO and their own checks
+are below; the top's figures are still release_5's (ba413a0).
 
-- Partition (`mpa_part`): SIGNOFF OPEN, 26 check groups passing, setup
-  +3.6 ps at SS and hold +7.8 ps at FF in both modes among them. Clock slew
-  (106.7 ps at TT on 4 pins of one leaf that also drives the macros' clock
-  buffers) and pin slew (14 pins, worst 518.6 ps: wires into the fourth
-  round's halfway buffers from SDFHx1 scan flops, scan links and hold
-  buffers in the link receiver) stay open.
-- Top (`mpa_top`): SIGNOFF FAIL. Setup now meets (+0.03 ps at SS, hold
-  +0.07 ps at FF), so its pending row has to go; clocks fail on port skew
-  (51.2 ps at SS against 44.45 on 41 of 896 port registers, the output
-  register's groups at the east end), which this build brought in and
-  which is now listed. The static drop (2.44% on VDD, 2.51% on VSS against
-  2.0%) and levels, which follows the partition, stay open.
-- Late ECO: 181 of 33,845 placed cells changed (0.53%, limit 3%), outline,
-  1,000 pins and 18 macros unchanged. The ECO partition meets setup
-  (+8.3 ps) and hold (+6.9 ps); its run fails only on its slack row, which
-  nothing fails under any more and which is now taken out, and is
-  otherwise open on the frozen partition's clock and pin slew (5 pins).
-  The top with the ECO partition reads as the top.
-- Release bars: `signoff run --release` on `mpa_part_eco` and `mpa_top_eco`
-  both read SIGNOFF FAIL on the open items and the met slack rows
-  (runs/release_5/release_part_eco.txt, release_top_eco.txt).
-- Own scripts: scan shift passes all 56 chains and the reset simulation
-  passes at both levels on both builds; every target of the targets script
-  is met. Flat timing meets every slack (setup +1.5 ps at SS, hold +3.9 ps
-  at SS and +5.0 ps at FF; with the ECO partition +3.7, +0.3 and +2.6 ps),
-  but its view comparison fails on 4 paths (one `ms_data` hold path
-  10.1 ps apart, two shift paths to `scan_out` 33.5 and 35.1 ps apart).
+- Partition (`mpa_part`, release_7): SIGNOFF OPEN, 27 check groups
+  passing. Setup +7.3 ps at SS, hold +5.7 ps at FF, clock slew 46.7 ps at
+  TT, no pin over the slew limit, drop 0.94% / 0.70%. Clocks stay open on
+  port skew alone: 48.6 ps at SS against 44.45 on one register, the first
+  flop of scan chain 4, which hangs on `scan_in` and sits in a late gated
+  group.
+- Late ECO (release_7): 458 of 33,350 placed cells changed (1.37%, limit
+  3%), outline, pins and macros unchanged. The ECO partition reads SIGNOFF
+  FAIL: setup -29.2 ps at SS on 4 endpoints and 10 slew pins, both on the
+  ECO's own changed unpack logic, and the frozen partition's port skew.
+  Not traced.
+- Top (`mpa_top`, release_5): SIGNOFF FAIL on port skew (51.2 ps at SS
+  against 44.45, the output register's clock leaves), the static drop
+  (2.44% VDD, 2.51% VSS against 2.0%) and levels. A development top on
+  release_6's partition (dev_6) read hold -3.6 ps at FF as well.
+- Own scripts: scan shift (6 chains) and the reset simulation pass on the
+  partition and the ECO partition (release_7); at the top, release_5's
+  figures stand (scan shift of all 56 chains, reset, targets pass; flat
+  timing meets every slack, its view comparison then failed on 4 paths,
+  and on dev_6's top it passed within 10 ps).
 
-Since release_5:
+Changes after release_7's checkout, each shown on a development build but
+not yet through a release run:
 
-- release_6, the next release run (clean checkout of 53a4cf9), stopped in
-  the partition's fourth ECO round: its legalizer found no room by the
-  north edge's full rows on eight tries (runs/README.rst, release_6). Each
-  retry now lets cells move further (9d4ad22).
-- The fourth round also moves a register whose clock pin lies far from
-  its leaf to a nearer leaf of the same parent (c1706ac). On release_6's
-  build continued with both changes (dev_6, development checkouts),
-  every partition check passes: clock slew 57.8 ps at TT, no pin over
-  the slew limit, setup +13.9 ps at SS, hold +6.2 ps at FF, and
-  `SIGNOFF PASS mpa_part` with the partition's clocks and electrical
-  rows out of the pending list (runs/dev_6). A clean run of the partition's
-  stages at c1706ac (clean_7, not a whole `make signoff`) then missed
-  clocks again: clock slew 62.0 ps at TT on 3 pins and port skew 46.4 ps on
-  one register. Its electrical, setup (+9.9 ps) and hold (+9.7 ps) pass.
-  The clocks row is back in the pending list; the figures above are still
-  release_5's.
-- dev_6's top (development chain, no late ECO): hold -3.6 ps at FF on 5
-  endpoints, port skew 50.4 ps, IR as before; flat timing's view comparison
-  passes (worst 5.6 ps apart), and flat hold misses the same 3.6 ps.
-- The top's port skew is traced (runs port_skew_1): `setup_ready`'s
-  budget and the port skew limit leave the output register a window about
-  15 ps wide, against 24.4 ps of spread across its clock branch's leaves.
-  One ECO trial (port_eco_1, off in the flow) made it 46.6 ps but broke
-  setup and hold.
-- The partition's views carry the clock pin's slew, and the flat
-  comparison takes a port budget's reference out of a hold slack with the
-  right sign (runs views_1). On release_5's build that leaves only the two
-  `scan_out` paths, 23.1 and 24.6 ps apart (runs views_2). The stitch's
-  scan_out buffers now sit at their pins (9d4ad22); no top has been built
-  with that yet. An option to keep the partition's clock nets between
-  buffers on M4 to M6 is in the flow but off (runs part_grt_7).
+- Partition ECO round 4 (fafc152): a scan chain end more than 35 ps from
+  its clock's mean gives its place to a nearby free register. On
+  release_7's own third round the full sign-off read `SIGNOFF PASS
+  mpa_part: 29 passed` (port skew 23.1 ps; runs part_eco_12).
+- The partition's power pins in five pieces across its width (1830711):
+  sign-off draws a hardened block's current at each pin shape's middle,
+  and whole-width pins put each partition's current on its centre line.
+  On dev_6's top rebuilt with cut pins the top's ir group read 1.12% on
+  VDD and 0.97% on VSS, the partition's own 0.94% and 0.75% (runs
+  top_ir_3, estimates).
+- The top's ECO stage has a second round on its own extraction (e3de1db),
+  since the first round's route moves nets that it did not change: on
+  dev_6's top hold went from -3.6 to +1.1 ps at FF with setup +1.0 ps
+  (runs top_eco_r2).
+- Still open with no fix: the top's port skew (runs port_skew_1,
+  port_skew_2), the late ECO's new setup and slew misses, and a dev build
+  with the cut pins (dev_7) whose partition needed 946 hold buffers at
+  global route and then failed setup on its `ms_data` inputs; why was not
+  traced.
 
 signoff/pending gives each open item with its figure and cause.
 
@@ -107,10 +88,10 @@ signoff/pending gives each open item with its figure and cause.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +3.6 ps (sign-off); ECO partition +8.3 ps | release_5 |
-| hold at FF, partition | 0 or better | +7.8 ps (sign-off); ECO partition +6.9 ps | release_5 |
-| clock slew, partition | at most 60 ps at TT | 106.7 ps on 4 pins (open) | release_5 |
-| pin slew, partition | at most 320 ps | 14 pins over, worst 518.6 ps (open); ECO partition 5 pins | release_5 |
+| setup at SS, partition | 0 or better | +7.3 ps (sign-off); ECO partition -29.2 ps on 4 endpoints (fails) | release_7 |
+| hold at FF, partition | 0 or better | +5.7 ps (sign-off); ECO partition +5.3 ps | release_7 |
+| clock slew, partition | at most 60 ps at TT | 46.7 ps; port skew 48.6 ps on 1 of 1,343 port registers (open) | release_7 |
+| pin slew, partition | at most 320 ps | none over (worst 285.5 ps); ECO partition 10 pins, worst 370.3 ps (open) | release_7 |
 | setup at SS, top | 0 or better | +0.03 ps | release_5 |
 | hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew passes; port skew 51.2 ps on 41 of 896 port registers at the east end (fails, now listed) | release_5 |
@@ -118,10 +99,10 @@ signoff/pending gives each open item with its figure and cause.
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | passes (sign-off ir group; macro power as specified, an estimate) | release_5 |
+| static IR drop, partition | 1.0% | 0.94% VDD, 0.70% VSS (sign-off ir group; macro power as specified, an estimate) | release_7 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_5 |
-| ECO changed cells | at most 3% of the partition's | 0.53% (181 of 33,845: 96 added, 85 resized) | release_5 |
-| sign-off | SIGNOFF PASS | partition OPEN; top FAIL (port skew, and its met slack row); ECO partition FAIL (its met slack row), open otherwise; top with the ECO partition as the top; both `--release` runs FAIL | release_5 |
+| ECO changed cells | at most 3% of the partition's | 1.37% (458 of 33,350) | release_7 |
+| sign-off | SIGNOFF PASS | partition OPEN (port skew), ECO partition FAIL (setup, slew), its `--release` run FAIL (release_7); top FAIL, top with the ECO partition and its `--release` run FAIL (release_5) | release_7, release_5 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
