@@ -193,6 +193,7 @@ if {[file exists $unroute_file]} {
     set channel [open $unroute_file]
     set cells [split [string trim [read $channel]] \n]
     close $channel
+    set near_cells 0
     foreach cell $cells {
         set inst [$block findInst $cell]
         if {$inst eq "NULL"} {
@@ -201,15 +202,31 @@ if {[file exists $unroute_file]} {
         if {$inst eq "NULL"} {
             error "$cell from $unroute_file is not in the database"
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr unrouted
+        # The cells within 2 um of it too: on release_7 the four tries stopped
+        # in turn on four scan flops of one stack (the same x, rows 149.3 to
+        # 151.5 um apart), one pin named per try; the cause is not traced.
+        set box [$inst getBBox]
+        set near [expr {2 * $dbu}]
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox xMax] < [$box xMin] - $near || [$obox xMin] > [$box xMax] + $near
+                || [$obox yMax] < [$box yMin] - $near || [$obox yMin] > [$box yMax] + $near} {
+                continue
+            }
+            if {[[$other getMaster] isBlock]} {
+                continue
+            }
+            incr near_cells
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr unrouted
+                }
             }
         }
     }
-    puts "removed the routes of every net of [llength $cells] cells without pin access in an earlier try"
+    puts "removed the routes of every net of [llength $cells] cells without pin access in an earlier try and of $near_cells cells within 2 um of them"
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
