@@ -219,7 +219,8 @@ whole width of the partition, that put each partition's 146 mW on its
 vertical centre line, and the top dropped 2.44% on VDD and 2.51% on VSS
 there (top_route_7) with M8 and M9 at the deck's widest. The partition's M6
 straps, and so its pins, are therefore cut in five pieces across the width
-(flow/scripts/part_pdn_pieces.tcl), the cuts midway between the top's M7
+(flow/scripts/part_pdn_pieces.tcl) on the routed partition, in its last ECO
+round, so that placement and routing run on whole straps; the cuts midway between the top's M7
 straps, so that each piece's current comes in over its own fifth of the
 partition. The top's grid keeps seven M7 straps about each centre line
 besides the regular ones, and the bump array shifted so that a bump of

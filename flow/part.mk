@@ -156,7 +156,11 @@ part-eco-round3:
 # registers all lie far from it moves to them (clean_7). A scan chain's end
 # flop whose clock stands over 35 ps from the mean gives its place to a free
 # register near the mean (part_eco_chain_ends.tcl; release_7's chain 4 head,
-# port skew 48.6 -> 23.1 ps in part_eco_12). Hold is repaired to 5 ps here: at the flow's 10 ps the round repaired
+# port skew 48.6 -> 23.1 ps in part_eco_12). The round then cuts the M6
+# straps and power pins in five pieces (PART_PDN_PIECES). Cut at the
+# floorplan, they changed the placement that followed: dev_7's needed 946
+# hold buffers at global route against release_7's 151, and its ms_data
+# input paths missed setup by 141 ps at sign-off. Hold is repaired to 5 ps here: at the flow's 10 ps the round repaired
 # again some 240 paths that sign-off reads at 7.8 ps or more, and their
 # hold cells' routed wires went over the slew limit (part_eco_7). On this
 # session's third round it left 10 pins over (part_eco_9).
@@ -165,7 +169,7 @@ part-eco-round4:
 	cp $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/5_route_round3.odb
 	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round3
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round3.odb PART_ECO_SPEF=build/signoff/mpa_part_round3/parasitics \
-	  PART_ECO_SPLIT=2 PART_ECO_CLOCK_SPLIT=0 HOLD_SLACK_MARGIN=5
+	  PART_ECO_SPLIT=2 PART_ECO_CLOCK_SPLIT=0 HOLD_SLACK_MARGIN=5 PART_PDN_PIECES=1
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

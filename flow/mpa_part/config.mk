@@ -64,10 +64,8 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export IO_CONSTRAINTS      = $(PART_HOOKS)/part_pins.tcl
 export PDN_TCL             = $(PART_HOOKS)/part_pdn.tcl
-# The M6 straps and pins in five pieces across the width, so that the top's
-# sign-off draws the partition's current over its width, not on its centre
-# line (part_pdn_pieces.tcl)
-export POST_PDN_TCL        = $(PART_HOOKS)/part_pdn_pieces.tcl
+# The M6 straps and pins are cut in five pieces across the width on the
+# routed database, by the last ECO round (part_pdn_pieces.tcl, part.mk)
 
 # Scan: every flop becomes a scan flop after the floorplan, and the chains are
 # stitched by location after global placement (flow/scripts/scan_*.tcl).

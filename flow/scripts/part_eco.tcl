@@ -295,4 +295,11 @@ foreach entry $renamed {
         $object rename $name
     }
 }
+
+# The last round (PART_PDN_PIECES, part.mk's part-eco-round4) cuts the M6
+# straps and power pins in five pieces (part_pdn_pieces.tcl) on the routed
+# database, so that the partition is placed and routed on the whole straps.
+if {[env_var_equals PART_PDN_PIECES 1]} {
+    source [file join [file dirname [info script]] part_pdn_pieces.tcl]
+}
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,5 +1,6 @@
 # The partition's M6 straps, and so its VDD and VSS pins, in five pieces
-# across the width (POST_PDN_TCL, after pdngen).
+# across the width, on the routed database (part_eco.tcl in the last ECO
+# round, PART_PDN_PIECES).
 #
 # Sign-off draws a hardened block's current at the middle of each of its pin
 # shapes. With straps the whole width of the partition that put each
