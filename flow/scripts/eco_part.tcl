@@ -638,6 +638,37 @@ proc eco_gate {master name inputs output x y} {
     return $inst
 }
 
+# A record register's output reaches the copied gates through a buffer of
+# its own, placed at the register, so that the register's net gains one near
+# pin rather than wires to the new gates. On release_7 the routed net of
+# record_data[75] grew from 4.0 to 21.4 fF with two new gates on it: 205.6 ps
+# from the register's clock to its output and 370.3 ps of slew at a new
+# gate's pin, on the worst path of the change (-29.2 ps).
+set taps {}
+proc eco_register_tap {name pin} {
+    global taps block added changed prefix db
+    set key [list $name $pin]
+    if {[dict exists $taps $key]} {
+        return [dict get $taps $key]
+    }
+    set register [eco_register $name]
+    set net [eco_register_net $name $pin]
+    set index [dict size $taps]
+    set output [eco_net ${prefix}tap_$index]
+    set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] \
+        [eco_name_free ${prefix}eco_tap_$index]]
+    lassign [eco_centre [list $register]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    dict set changed [$net getName] 1
+    dict set changed [$output getName] 1
+    dict set taps $key $output
+    return $output
+}
+
 # Copy each record's added logic, inputs first
 set database_net {}
 set placed_at {}
@@ -662,7 +693,7 @@ for {set record 0} {$record < $records} {incr record} {
                     dict set inputs $pin [dict get $database_net $source]
                     lappend near [dict get $placed_at $source]
                 } elseif {[[lindex [dict get $cells $source_cell] 0] isSequential]} {
-                    dict set inputs $pin [eco_register_net $source_cell $source_pin]
+                    dict set inputs $pin [eco_register_tap $source_cell $source_pin]
                     lappend near [eco_register $source_cell]
                 } else {
                     set ready 0
@@ -854,7 +885,7 @@ for {set record 0} {$record < $records} {incr record} {
     dict set changed [$keep_net getName] 1
     puts "record $record: [llength $cull_readers] pins moved from [$cull_net getName] to [$keep_net getName]"
 }
-puts "added [llength $added] cells, used [llength $used_spares] of $spare_count spares, moved $rewired pins"
+puts "added [llength $added] cells ([dict size $taps] buffers at record registers), used [llength $used_spares] of $spare_count spares, moved $rewired pins"
 
 # The copied logic is simulated again in the database, from the record
 # registers to each kept signal, over the same cases.
