@@ -136,6 +136,13 @@ export TOP_ECO_CLOCK
 # later (runs/README.rst, port_eco_1).
 TOP_ECO_PORTS ?= 0
 export TOP_ECO_PORTS
+# TOP_ECO_EAST_SHIFT=1 swaps the delay cells that serve the output
+# register's branch alone to SLVT, one at a time, until its latest register
+# stands TOP_ECO_EAST_TARGET ps or less after the mean of the level's
+# registers at SS (top_eco_east_shift.tcl), before the repairs.
+TOP_ECO_EAST_SHIFT ?= 0
+TOP_ECO_EAST_TARGET ?= 40
+export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/mpa_top/eco
 TOP_ECO_SPEF   ?= build/signoff/mpa_top_pre_eco/parasitics

@@ -117,6 +117,15 @@ if {![env_var_equals TOP_ECO_CLOCK 0]} {
     source [file join [file dirname [info script]] top_eco_clock.tcl]
 }
 
+# The output register's branch earlier by its own delay cells' SLVT twins
+# (top_eco_east_shift.tcl), ahead of the repairs. A fault in it stops the
+# shift alone: it is reported and the repairs go on.
+if {[env_var_equals TOP_ECO_EAST_SHIFT 1]} {
+    if {[catch {source [file join [file dirname [info script]] top_eco_east_shift.tcl]} message]} {
+        puts "east branch shift stopped: $message"
+    }
+}
+
 # Slew first
 if {[catch {repair_design_helper} message]} {
     puts "design repair stopped at $message"

@@ -1,0 +1,133 @@
+# The east end's branch a little earlier, sourced by top_eco.tcl ahead of the
+# repairs, on the sign-off parasitics.
+#
+# Sign-off's port skew counts each port register's clock against the mean of
+# the level's registers, and the output register on clk_core_east_regs is
+# clocked 30 ps after the rest for setup_ready's budget
+# (top_clock_common.tcl). On release_5 its leaves read 27 to 51 ps after the
+# mean, and 41 registers stood over the 44.45 ps limit (port_skew_1). The
+# delay cells between the trunk and the branch's root serve that branch
+# alone, so each that takes its SLVT twin (same footprint and pins, so no
+# wire changes) moves the whole branch earlier by the difference of their
+# delays. Cells are swapped one at a time, from the root upwards, until the
+# branch's latest register stands no more than TOP_ECO_EAST_TARGET ps after
+# the mean; the repairs that follow then buy back setup_ready's paths, which
+# lose the same.
+#
+# The figure here is each register's late arrival at SS less the mean of the
+# late arrivals of every register on clk_core. Sign-off takes the midway of
+# the early and the late arrival, which stands closer to the mean by about
+# the OCV on the clock, so this reading errs late.
+
+proc top_east_arrival_spread {east_pins} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "top_eco_east_shift: no register on clk_core has a clock arrival"
+    }
+    set mean [expr {$sum / $count}]
+    set latest -1e9
+    set latest_pin ""
+    foreach pin $east_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+    return [list [expr {($latest - $mean) * 1e12}] [expr {$mean * 1e12}] $latest_pin $count]
+}
+
+set east_root [$block findInst clkbuf_0_clk_core_east_regs]
+if {$east_root eq "NULL"} {
+    error "top_eco_east_shift: no clkbuf_0_clk_core_east_regs in the database"
+}
+
+# The registers under the branch: every register clock pin in the fan-out
+# of the root's output, through the tree's buffers
+set east_pins {}
+set queue [list [[$east_root findITerm Y] getNet]]
+set seen {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[string match ICG* [$master getName]] || ![$master isSequential]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend east_pins [get_pins [$inst getName]/CLK]
+        }
+    }
+}
+if {[llength $east_pins] < 100} {
+    error "top_eco_east_shift: only [llength $east_pins] registers under clkbuf_0_clk_core_east_regs"
+}
+
+# The delay cells that serve this branch alone: upwards from the root while
+# each net has one reader
+set chain {}
+set inst $east_root
+while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+    }
+    if {[string match top_clock_delay_* [$driver getName]]} {
+        lappend chain $driver
+    }
+    set inst $driver
+}
+
+set target $::env(TOP_ECO_EAST_TARGET)
+lassign [top_east_arrival_spread $east_pins] spread mean latest_pin count
+puts [format "east branch: %d registers, %d delay cells of its own; latest %s at %.1f ps after the mean of %d registers (%.1f ps), target %.1f ps" \
+    [llength $east_pins] [llength $chain] $latest_pin $spread $count $mean $target]
+set swapped 0
+foreach cell $chain {
+    if {$spread <= $target} {
+        break
+    }
+    set master [$cell getMaster]
+    if {![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
+        || [[ord::get_db] findMaster $faster] eq "NULL"} {
+        continue
+    }
+    replace_cell [$cell getName] $faster
+    incr swapped
+    lassign [top_east_arrival_spread $east_pins] spread mean latest_pin count
+    puts [format "east branch: %s to %s, latest %s at %.1f ps after the mean (%.1f ps)" \
+        [$cell getName] $faster $latest_pin $spread $mean]
+}
+puts [format "east branch: %d delay cells swapped, latest register %.1f ps after the mean" $swapped $spread]
