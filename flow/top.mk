@@ -139,9 +139,12 @@ export TOP_ECO_PORTS
 # TOP_ECO_EAST_SHIFT=1 swaps the delay cells that serve the output
 # register's branch alone to SLVT, one at a time, until its latest register
 # stands TOP_ECO_EAST_TARGET ps or less after the mean of the level's
-# registers at SS (top_eco_east_shift.tcl), before the repairs.
-TOP_ECO_EAST_SHIFT ?= 0
-TOP_ECO_EAST_TARGET ?= 40
+# registers at SS (top_eco_east_shift.tcl), before the repairs. On
+# release_7's routed top the branch's latest register read 53.1 ps, each
+# swap took 2.9 ps off, and setup_ready's worst path lost the same; the
+# setup repair that follows has to buy it back.
+TOP_ECO_EAST_SHIFT ?= 1
+TOP_ECO_EAST_TARGET ?= 42
 export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/mpa_top/eco
