@@ -1337,6 +1337,58 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 puts "[llength $swapped] cells swapped to SLVT after the route"
+
+# The route of the change also lays again frozen nets that pass through its
+# region, some with detours: on eco_tap_1 a frozen net of four readers
+# beside the new cells in unpack came out five times longer and two of its
+# pins read 400.6 and 379.7 ps of slew at SS. The driver of each net with a
+# pin over 300 ps at SS takes its SLVT twin, which keeps its footprint and
+# pins, and goes back where that costs hold at either corner.
+proc eco_worst_hold {} {
+    return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                      [sta::worst_slack_scene [sta::find_scene fast] min])}]
+}
+set slew_threshold 300
+set slow_drivers {}
+set slew_pins 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $slew_threshold} {
+        continue
+    }
+    incr slew_pins
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set hold_before [eco_worst_hold]
+set slew_swapped {}
+set slew_kept 0
+foreach name [dict keys $slow_drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
+        || [$db findMaster $faster] eq "NULL"} {
+        incr slew_kept
+        continue
+    }
+    $inst swapMaster [$db findMaster $faster]
+    if {[eco_worst_hold] < min(0.0, $hold_before)} {
+        $inst swapMaster $master
+        incr slew_kept
+        continue
+    }
+    lappend slew_swapped [list $name [$master getName] $faster]
+}
+puts "slew after the route: $slew_pins pins over $slew_threshold ps at SS on [dict size $slow_drivers] nets;\
+    [llength $slew_swapped] drivers swapped to SLVT, $slew_kept left as they were"
+set swapped [concat $swapped $slew_swapped]
 if {[llength $swapped]} {
     eco_slack swapped
     eco_record_paths swapped
