@@ -23,11 +23,13 @@ runs/release_5/part_final.png shows the routed partition.
 The design is **not signed off**. Neither level has SIGNOFF PASS from a
 release run.
 
-The last release run, release_7 (`SIGNOFF_RELEASE=1 make signoff` from a
-clean checkout of 4612021, build/ under /var/cache and empty), had not
-reached the top's sign-off when this status was written
-(runs/README.rst, release_7). Its partition, late ECO and their own checks
-are below; the top's figures are still release_5's (ba413a0).
+The last completed release run, release_7 (`SIGNOFF_RELEASE=1 make
+signoff` from a clean checkout of 4612021, build/ under /var/cache and
+empty), stopped in the top's ECO stage: its detailed route raised DRT-1231
+on four flops of one stack in turn, one per try, so the top's sign-off did
+not run (runs/README.rst, release_7, drt_1231). Its partition, late ECO
+and their own checks are below; the top's figures are still release_5's
+(ba413a0).
 
 - Partition (`mpa_part`, release_7): SIGNOFF OPEN, 27 check groups
   passing. Setup +7.3 ps at SS, hold +5.7 ps at FF, clock slew 46.7 ps at
@@ -37,41 +39,40 @@ are below; the top's figures are still release_5's (ba413a0).
   group.
 - Late ECO (release_7): 458 of 33,350 placed cells changed (1.37%, limit
   3%), outline, pins and macros unchanged. The ECO partition reads SIGNOFF
-  FAIL: setup -29.2 ps at SS on 4 endpoints and 10 slew pins, both on the
-  ECO's own changed unpack logic, and the frozen partition's port skew.
-  Not traced.
+  FAIL: setup -29.2 ps at SS on 4 endpoints and 10 slew pins on record
+  registers' outputs, and the frozen partition's port skew.
 - Top (`mpa_top`, release_5): SIGNOFF FAIL on port skew (51.2 ps at SS
   against 44.45, the output register's clock leaves), the static drop
-  (2.44% VDD, 2.51% VSS against 2.0%) and levels. A development top on
-  release_6's partition (dev_6) read hold -3.6 ps at FF as well.
+  (2.44% VDD, 2.51% VSS against 2.0%) and levels.
 - Own scripts: scan shift (6 chains) and the reset simulation pass on the
   partition and the ECO partition (release_7); at the top, release_5's
   figures stand (scan shift of all 56 chains, reset, targets pass; flat
   timing meets every slack, its view comparison then failed on 4 paths,
   and on dev_6's top it passed within 10 ps).
 
-Changes after release_7's checkout, each shown on a development build but
-not yet through a release run:
+Changes after release_7's checkout, each shown on a development build and
+now in the release run release_8 (68e14bf):
 
 - Partition ECO round 4 (fafc152): a scan chain end more than 35 ps from
   its clock's mean gives its place to a nearby free register. On
   release_7's own third round the full sign-off read `SIGNOFF PASS
   mpa_part: 29 passed` (port skew 23.1 ps; runs part_eco_12).
-- The partition's power pins in five pieces across its width (1830711):
-  sign-off draws a hardened block's current at each pin shape's middle,
-  and whole-width pins put each partition's current on its centre line.
-  On dev_6's top rebuilt with cut pins the top's ir group read 1.12% on
-  VDD and 0.97% on VSS, the partition's own 0.94% and 0.75% (runs
-  top_ir_3, estimates).
-- The top's ECO stage has a second round on its own extraction (e3de1db),
-  since the first round's route moves nets that it did not change: on
-  dev_6's top hold went from -3.6 to +1.1 ps at FF with setup +1.0 ps
-  (runs top_eco_r2).
-- Still open with no fix: the top's port skew (runs port_skew_1,
-  port_skew_2), the late ECO's new setup and slew misses, and a dev build
-  with the cut pins (dev_7) whose partition needed 946 hold buffers at
-  global route and then failed setup on its `ms_data` inputs; why was not
-  traced.
+- The partition's power pins in five pieces across its width, so that
+  sign-off draws each partition's current over its width (top_ir_3: the
+  top's ir group 1.12% VDD, 0.97% VSS, estimates). Cut at the floorplan
+  (1830711) they changed the placement, which then failed setup on its
+  `ms_data` inputs by 141 ps (dev_7); they are now cut on the routed
+  database by the last ECO round (292db6f).
+- The late ECO feeds its new compares through a buffer at each record
+  register (5b68d15): on release_7's frozen partition setup and hold then
+  pass (+3.3 ps), with two slew pins left on a frozen net that the ECO's
+  route laid again with detours (runs eco_tap_1).
+- The top's ECO stage: a second round on its own extraction (e3de1db,
+  top_eco_r2); a retry after DRT-1231 unroutes every cell within 2 um of
+  the named one (2e2ee3b; release_7's top then routed to 0 violations);
+  and the output register's branch is clocked earlier by its own delay
+  cells' SLVT twins, 53.1 to 40.3 ps after the mean on release_7's top,
+  with setup_ready's paths left to the repair (68e14bf, east_shift_1).
 
 signoff/pending gives each open item with its figure and cause.
 
