@@ -149,7 +149,10 @@ export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/mpa_top/eco
 TOP_ECO_SPEF   ?= build/signoff/mpa_top_pre_eco/parasitics
-TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TOP_DONT_USE)"
+# The ECO's setup repair works on every failing endpoint (the flow's 10%
+# left 97 of setup_ready's paths at -7.5 ps after the east branch shift on
+# release_7's top, runs east_shift_1).
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TOP_DONT_USE)" TNS_END_PERCENT=100
 
 top-eco-parasitics:
 	rm -f $(TOP_RESULTS)/6_final_pre_eco.*

@@ -22,7 +22,14 @@ proc top_eco_slack {stage} {
 }
 
 # Every pin of each signal net with its cell, master and place, to find the
-# nets that the repair touched
+# nets that the repair touched. A master's threshold voltage is left out: its
+# twins keep the footprint and the pins, so a swap keeps the wires (on
+# release_7's top the shift's repair swapped 175 cells, and their nets were
+# routed again with the rest: 638 nets against 163).
+proc top_eco_master_footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} footprint
+    return $footprint
+}
 proc top_eco_net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -33,7 +40,7 @@ proc top_eco_net_pins {block} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                [top_eco_master_footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
         }
         dict set pins [$net getName] [lsort $terms]
     }
