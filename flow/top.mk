@@ -145,7 +145,8 @@ export TOP_ECO_PORTS
 # setup repair that follows has to buy it back.
 TOP_ECO_EAST_SHIFT ?= 1
 TOP_ECO_EAST_TARGET ?= 42
-export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET
+TOP_ECO_EAST_BAND ?= 4
+export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET TOP_ECO_EAST_BAND
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/mpa_top/eco
 TOP_ECO_SPEF   ?= build/signoff/mpa_top_pre_eco/parasitics

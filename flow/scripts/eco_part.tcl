@@ -1292,20 +1292,67 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # It runs in a second process, because the parasitics that it leaves in the
 # database would be written with it. The paths from the record registers are
 # those that the new logic lengthens.
-set spef $::env(RESULTS_DIR)/eco_part.spef
-set script $::env(OBJECTS_DIR)/eco_extract.tcl
-set file [open $script w]
-puts $file "read_db $::env(RESULTS_DIR)/5_route.odb"
-puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $file "write_spef $spef"
-close $file
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script \
-    > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-read_sdc $::env(PART_SDC)
+proc eco_extract {} {
+    set spef $::env(RESULTS_DIR)/eco_part.spef
+    set script $::env(OBJECTS_DIR)/eco_extract.tcl
+    set file [open $script w]
+    puts $file "read_db $::env(RESULTS_DIR)/5_route.odb"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $spef"
+    close $file
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script \
+        > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    read_sdc $::env(PART_SDC)
+}
+eco_extract
 eco_slack after
 eco_record_paths after
+
+# Nets with a pin over 300 ps of slew at SS. The route of the change also
+# lays again frozen nets that pass through its region, some with detours: on
+# eco_tap_1 a frozen net of four readers beside the new cells in unpack came
+# out five times longer, and two of its pins read 400.6 and 379.7 ps. Such a
+# net's wires are taken up and the net routed again on its own.
+set slew_threshold 300
+proc eco_slew_nets {threshold} {
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    return [dict keys $nets]
+}
+set detoured [eco_slew_nets $slew_threshold]
+puts "slew after the route: [llength $detoured] nets with a pin over $slew_threshold ps at SS"
+if {[llength $detoured]} {
+    global_route -start_incremental
+    set taken 0
+    foreach name $detoured {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    if {![design_is_routed]} {
+        error "Design has unrouted nets."
+    }
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    eco_extract
+    puts "routed $taken nets again; [llength [eco_slew_nets $slew_threshold]] nets left with a pin over $slew_threshold ps"
+    eco_slack rerouted
+}
 
 # A gate of the changed paths that still misses at SS takes the SLVT twin
 # of its master. The footprint and pins are the same, so the wires and the
@@ -1338,17 +1385,14 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "[llength $swapped] cells swapped to SLVT after the route"
 
-# The route of the change also lays again frozen nets that pass through its
-# region, some with detours: on eco_tap_1 a frozen net of four readers
-# beside the new cells in unpack came out five times longer and two of its
-# pins read 400.6 and 379.7 ps of slew at SS. The driver of each net with a
-# pin over 300 ps at SS takes its SLVT twin, which keeps its footprint and
-# pins, and goes back where that costs hold at either corner.
+# The driver of each net still with a pin over 300 ps at SS takes its SLVT
+# twin, which keeps its footprint and pins, and goes back where that costs
+# hold at either corner (eco_tap_2: 400.6 ps to 377.1 ps on the detoured net
+# above, before it was routed again).
 proc eco_worst_hold {} {
     return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                       [sta::worst_slack_scene [sta::find_scene fast] min])}]
 }
-set slew_threshold 300
 set slow_drivers {}
 set slew_pins 0
 foreach pin [get_pins -hierarchical *] {

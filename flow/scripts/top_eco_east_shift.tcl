@@ -112,6 +112,90 @@ while {1} {
     set inst $driver
 }
 
+# The branch's own buffers, each with the registers below it and its depth
+# under the root, from the root down
+proc top_east_buffers {root} {
+    set buffers {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry inst depth
+        set registers {}
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set below [list $output]
+        while {[llength $below]} {
+            set below [lassign $below net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                set master [$sink getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[string match ICG* [$master getName]] || ![$master isSequential]} {
+                    foreach out [$sink getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend below [$out getNet]
+                        }
+                    }
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend registers [get_pins [$sink getName]/CLK]
+                }
+            }
+        }
+        lappend buffers [list $inst $depth $registers]
+        foreach iterm [$output getITerms] {
+            set sink [$iterm getInst]
+            if {[$iterm isInputSignal] && ![[$sink getMaster] isSequential]
+                && ![[$sink getMaster] isBlock] && [$sink findITerm Y] ne "NULL"} {
+                lappend queue [list $sink [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $buffers
+}
+
+proc top_east_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# First the branch's own spread: from the root down, a buffer whose
+# registers stand on average more than TOP_ECO_EAST_BAND ps after the
+# branch's mean takes its SLVT twin, so the latest groups come earlier and
+# the earliest stay, and setup_ready's worst paths, which end on the
+# earliest leaves, lose nothing.
+set band $::env(TOP_ECO_EAST_BAND)
+set branch_swaps 0
+foreach entry [top_east_buffers $east_root] {
+    lassign $entry inst depth registers
+    if {$inst eq $east_root || ![llength $registers]} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
+        || [[ord::get_db] findMaster $faster] eq "NULL"} {
+        continue
+    }
+    set branch_mean [top_east_mean $east_pins]
+    set group_mean [top_east_mean $registers]
+    if {$group_mean - $branch_mean > $band} {
+        replace_cell [$inst getName] $faster
+        incr branch_swaps
+        puts [format "east branch: %s (depth %d, %d registers) at %.1f ps after the branch's mean to %s" \
+            [$inst getName] $depth [llength $registers] [expr {$group_mean - $branch_mean}] $faster]
+    }
+}
+puts "east branch: $branch_swaps of its buffers swapped to SLVT"
+
 set target $::env(TOP_ECO_EAST_TARGET)
 lassign [top_east_arrival_spread $east_pins] spread mean latest_pin count
 puts [format "east branch: %d registers, %d delay cells of its own; latest %s at %.1f ps after the mean of %d registers (%.1f ps), target %.1f ps" \
