@@ -96,7 +96,7 @@ part-eco:
 	@test -f $(PART_ECO_SPEF)/SS.spef -a -f $(PART_ECO_SPEF)/FF.spef || { echo "no sign-off parasitics in $(PART_ECO_SPEF)"; exit 1; }
 	mkdir -p $(PART_ECO_RESULTS)
 	cp $(PART_RESULTS)/5_route.sdc $(PART_ECO_RESULTS)/5_route.sdc
-	rm -f $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/eco_unroute.txt
+	rm -f $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/eco_unroute.txt $(PART_ECO_RESULTS)/eco_nothing.txt
 	# A detailed route stopped on a pin without an access point (DRT-1231)
 	# runs the round again with that pin's cell unrouted too, up to three times.
 	for try in 1 2 3 4; do \
@@ -109,6 +109,12 @@ part-eco:
 	  cat $(PART_ECO_RESULTS)/eco_unroute_new.txt >> $(PART_ECO_RESULTS)/eco_unroute.txt; \
 	  echo "part-eco: try $$try stopped on DRT-1231, again with $$(wc -l < $(PART_ECO_RESULTS)/eco_unroute.txt) cells unrouted"; \
 	done
+	# A last round that finds nothing to mend (PART_ECO_IF_NEEDED) takes its
+	# starting database as it is.
+	if [ -f $(PART_ECO_RESULTS)/eco_nothing.txt ]; then \
+	  cat $(PART_ECO_RESULTS)/eco_nothing.txt; \
+	  cp $(PART_ECO_RESULTS)/$(PART_ECO_FROM) $(PART_ECO_RESULTS)/5_route.odb; \
+	fi
 	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "the ECO wrote no database"; exit 1; }
 	$(PART_ECO_ORFS) do-finish
 	$(PART_ECO_ORFS) do-gds
@@ -170,6 +176,19 @@ part-eco-round4:
 	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round3
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round3.odb PART_ECO_SPEF=build/signoff/mpa_part_round3/parasitics \
 	  PART_ECO_SPLIT=2 PART_ECO_CLOCK_SPLIT=0 HOLD_SLACK_MARGIN=5 PART_PDN_PIECES=1
+
+# A fifth round on the fourth round's result and its own extraction, only
+# where setup or hold misses there: release_8's fourth round read +6.1 ps of
+# hold at FF on its own timing, and sign-off read -0.09 ps on one path into
+# the link receiver's FIFO (u_link_rx/input_beat[112] to
+# g_fifo[2].entry_beat[112]). Hold is repaired to 2 ps, no net is split, and
+# the power pins are already cut.
+part-eco-round5:
+	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "run part-eco-round4 first"; exit 1; }
+	cp $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/5_route_round4.odb
+	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round4
+	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round4.odb PART_ECO_SPEF=build/signoff/mpa_part_round4/parasitics \
+	  PART_ECO_SPLIT=0 PART_ECO_IF_NEEDED=1 HOLD_SLACK_MARGIN=2
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

@@ -102,7 +102,7 @@ eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
 
 # 1. The partition to GDS with its four ECO rounds
 (
-    for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3 eco-round4; do
+    for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3 eco-round4 eco-round5; do
         flow part_$stage make part-$stage
     done
 )

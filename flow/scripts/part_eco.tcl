@@ -75,6 +75,26 @@ read_spef -corner fast $::env(PART_ECO_FAST_SPEF)
 sta::set_path_divider /
 part_eco_slack before
 
+# A last round (PART_ECO_IF_NEEDED, part.mk's part-eco-round5) that finds
+# setup and hold met at both corners on its own extraction changes nothing
+# and writes no database.
+if {[env_var_equals PART_ECO_IF_NEEDED 1]} {
+    set misses 0
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+                incr misses
+            }
+        }
+    }
+    if {!$misses} {
+        set file [open $::env(RESULTS_DIR)/eco_nothing.txt w]
+        puts $file "part-eco: setup and hold met at both corners on [file tail [file dirname [file dirname $::env(PART_ECO_SLOW_SPEF)]]], nothing changed"
+        close $file
+        exit 0
+    }
+}
+
 # Timing repair
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)

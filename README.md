@@ -147,7 +147,7 @@ bad inputs. It ends with `N passed, M failed`.
 Other targets: `make bench` (the bench runs), `make model` (cycle model and
 Murphi models), the partition's flow `make part-synth part-floorplan
 part-place part-cts part-grt part-route part-final`, its ECO stage `make
-part-eco-parasitics part-eco part-eco-round2 part-eco-round3 part-eco-round4`
+part-eco-parasitics part-eco part-eco-round2 part-eco-round3 part-eco-round4 part-eco-round5`
 (repair on the routed database with the sign-off parasitics, in the third
 round also long clock leaves and nets split by location, in the fourth long
 single wires buffered halfway with the changed nets timed on placement
