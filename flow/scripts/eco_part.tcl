@@ -1385,14 +1385,53 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "[llength $swapped] cells swapped to SLVT after the route"
 
-# The driver of each net still with a pin over 300 ps at SS takes its SLVT
-# twin, which keeps its footprint and pins, and goes back where that costs
-# hold at either corner (eco_tap_2: 400.6 ps to 377.1 ps on the detoured net
-# above, before it was routed again).
 proc eco_worst_hold {} {
     return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                       [sta::worst_slack_scene [sta::find_scene fast] min])}]
 }
+
+# A path that still misses at SS then lets the frozen gates on it take their
+# SLVT twins as well, which keep their footprint, pins and wires, one at a
+# time from its end, each going back where it costs hold at either corner:
+# on release_8 the changed cells alone left -2.5 ps (284 swaps).
+set frozen_swapped {}
+set hold_floor [expr {min(0.0, [eco_worst_hold])}]
+for {set round 0} {$round < 20} {incr round} {
+    set count 0
+    foreach end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 20 \
+            -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [lreverse [[$end path] pins]] {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] ne "CORE"
+                || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
+                || [$db findMaster $faster] eq "NULL"} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $faster]
+            if {[eco_worst_hold] < $hold_floor} {
+                $inst swapMaster $master
+                continue
+            }
+            lappend frozen_swapped [list [$inst getName] [$master getName] $faster]
+            incr count
+            break
+        }
+    }
+    if {!$count} {
+        break
+    }
+}
+puts "[llength $frozen_swapped] more cells on paths that still missed swapped to SLVT"
+set swapped [concat $swapped $frozen_swapped]
+
+# The driver of each net still with a pin over 300 ps at SS takes its SLVT
+# twin, which keeps its footprint and pins, and goes back where that costs
+# hold at either corner (eco_tap_2: 400.6 ps to 377.1 ps on the detoured net
+# above, before it was routed again).
 set slow_drivers {}
 set slew_pins 0
 foreach pin [get_pins -hierarchical *] {
