@@ -23,56 +23,52 @@ runs/release_5/part_final.png shows the routed partition.
 The design is **not signed off**. Neither level has SIGNOFF PASS from a
 release run.
 
-The last completed release run, release_7 (`SIGNOFF_RELEASE=1 make
-signoff` from a clean checkout of 4612021, build/ under /var/cache and
-empty), stopped in the top's ECO stage: its detailed route raised DRT-1231
-on four flops of one stack in turn, one per try, so the top's sign-off did
-not run (runs/README.rst, release_7, drt_1231). Its partition, late ECO
-and their own checks are below; the top's figures are still release_5's
-(ba413a0).
+The last release run, release_8 (`SIGNOFF_RELEASE=1 make signoff` from a
+clean checkout of 68e14bf, build/ under /var/cache and empty), had reached
+the top's route when this status was written (runs/README.rst,
+release_8). Its partition, late ECO and their own checks are below; the
+top's figures are still release_5's (ba413a0), since release_7's top ECO
+stage stopped on DRT-1231 (runs drt_1231).
 
-- Partition (`mpa_part`, release_7): SIGNOFF OPEN, 27 check groups
-  passing. Setup +7.3 ps at SS, hold +5.7 ps at FF, clock slew 46.7 ps at
-  TT, no pin over the slew limit, drop 0.94% / 0.70%. Clocks stay open on
-  port skew alone: 48.6 ps at SS against 44.45 on one register, the first
-  flop of scan chain 4, which hangs on `scan_in` and sits in a late gated
-  group.
-- Late ECO (release_7): 458 of 33,350 placed cells changed (1.37%, limit
+- Partition (`mpa_part`, release_8): SIGNOFF FAIL, 26 check groups
+  passing, on one hold path alone: -0.09 ps at FF into the link receiver's
+  FIFO, which the fourth ECO round read at +6.1 ps. Port skew 22.8 ps at
+  SS, clock slew 55.9 ps at TT, no pin over the slew limit, setup +5.7 ps,
+  drop 0.94% / 0.75% with the power pins in five pieces.
+- Late ECO (release_8): 515 of 33,323 placed cells changed (1.55%, limit
   3%), outline, pins and macros unchanged. The ECO partition reads SIGNOFF
-  FAIL: setup -29.2 ps at SS on 4 endpoints and 10 slew pins on record
-  registers' outputs, and the frozen partition's port skew.
+  FAIL on setup alone: -2.5 ps at SS on one endpoint through the changed
+  unpack logic; no slew pin, hold and port skew pass.
 - Top (`mpa_top`, release_5): SIGNOFF FAIL on port skew (51.2 ps at SS
   against 44.45, the output register's clock leaves), the static drop
-  (2.44% VDD, 2.51% VSS against 2.0%) and levels.
+  (2.44% VDD, 2.51% VSS against 2.0%, before the cut pins) and levels.
 - Own scripts: scan shift (6 chains) and the reset simulation pass on the
-  partition and the ECO partition (release_7); at the top, release_5's
-  figures stand (scan shift of all 56 chains, reset, targets pass; flat
-  timing meets every slack, its view comparison then failed on 4 paths,
-  and on dev_6's top it passed within 10 ps).
+  partition (release_8); at the top, release_5's figures stand (scan shift
+  of all 56 chains, reset, targets pass; flat timing meets every slack, its
+  view comparison then failed on 4 paths, and on dev_6's top it passed
+  within 10 ps).
 
-Changes after release_7's checkout, each shown on a development build and
-now in the release run release_8 (68e14bf):
+In release_8 and shown there: the fourth round's chain-end move (port
+skew 48.6 to 22.8 ps), the power pins cut on the routed partition (292db6f;
+cut at the floorplan they had changed the placement, dev_7), and the late
+ECO's buffers at the record registers (5b68d15; setup -29.2 to -2.5 ps, 10
+slew pins to none). In release_8 but not yet shown there: the top ECO's
+DRT-1231 retry over a 2 um neighbourhood (2e2ee3b; it routed release_7's
+top to 0 violations) and the east branch shift (68e14bf).
 
-- Partition ECO round 4 (fafc152): a scan chain end more than 35 ps from
-  its clock's mean gives its place to a nearby free register. On
-  release_7's own third round the full sign-off read `SIGNOFF PASS
-  mpa_part: 29 passed` (port skew 23.1 ps; runs part_eco_12).
-- The partition's power pins in five pieces across its width, so that
-  sign-off draws each partition's current over its width (top_ir_3: the
-  top's ir group 1.12% VDD, 0.97% VSS, estimates). Cut at the floorplan
-  (1830711) they changed the placement, which then failed setup on its
-  `ms_data` inputs by 141 ps (dev_7); they are now cut on the routed
-  database by the last ECO round (292db6f).
-- The late ECO feeds its new compares through a buffer at each record
-  register (5b68d15): on release_7's frozen partition setup and hold then
-  pass (+3.3 ps), with two slew pins left on a frozen net that the ECO's
-  route laid again with detours (runs eco_tap_1).
-- The top's ECO stage: a second round on its own extraction (e3de1db,
-  top_eco_r2); a retry after DRT-1231 unroutes every cell within 2 um of
-  the named one (2e2ee3b; release_7's top then routed to 0 violations);
-  and the output register's branch is clocked earlier by its own delay
-  cells' SLVT twins, 53.1 to 40.3 ps after the mean on release_7's top,
-  with setup_ready's paths left to the repair (68e14bf, east_shift_1).
+After 68e14bf, each shown on a development build or still under test, not
+yet through a release run:
+
+- Partition ECO round 5 (22ebf78): on round 4's result and its own
+  extraction, only where setup or hold misses.
+- Late ECO (35617c4 and before): nets over 300 ps of slew after the route
+  are routed again alone, then their drivers and the frozen gates on a path
+  that still misses take their SLVT twins where hold allows.
+- Top ECO (294dad9, 1fab569): the east branch's late leaves take their
+  SLVT twins before any delay cell does (release_7's top: latest register
+  53.1 to 40.8 ps after the mean, setup_ready -5.8 ps before the repair,
+  -2.0 ps after the route; runs east_shift_1), setup repair on every
+  failing endpoint, and a threshold-voltage swap keeps its nets' wires.
 
 signoff/pending gives each open item with its figure and cause.
 
@@ -89,10 +85,10 @@ signoff/pending gives each open item with its figure and cause.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +7.3 ps (sign-off); ECO partition -29.2 ps on 4 endpoints (fails) | release_7 |
-| hold at FF, partition | 0 or better | +5.7 ps (sign-off); ECO partition +5.3 ps | release_7 |
-| clock slew, partition | at most 60 ps at TT | 46.7 ps; port skew 48.6 ps on 1 of 1,343 port registers (open) | release_7 |
-| pin slew, partition | at most 320 ps | none over (worst 285.5 ps); ECO partition 10 pins, worst 370.3 ps (open) | release_7 |
+| setup at SS, partition | 0 or better | +5.7 ps (sign-off); ECO partition -2.5 ps on 1 endpoint (fails) | release_8 |
+| hold at FF, partition | 0 or better | -0.09 ps on 1 endpoint (fails); ECO partition +1.7 ps | release_8 |
+| clock slew, partition | at most 60 ps at TT | 55.9 ps; port skew 22.8 ps (ECO partition 23.3 ps) | release_8 |
+| pin slew, partition | at most 320 ps | none over (worst 300 ps); ECO partition none over (worst 302.8 ps) | release_8 |
 | setup at SS, top | 0 or better | +0.03 ps | release_5 |
 | hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew passes; port skew 51.2 ps on 41 of 896 port registers at the east end (fails, now listed) | release_5 |
@@ -100,10 +96,10 @@ signoff/pending gives each open item with its figure and cause.
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | 0.94% VDD, 0.70% VSS (sign-off ir group; macro power as specified, an estimate) | release_7 |
+| static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_8 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_5 |
-| ECO changed cells | at most 3% of the partition's | 1.37% (458 of 33,350) | release_7 |
-| sign-off | SIGNOFF PASS | partition OPEN (port skew), ECO partition FAIL (setup, slew), its `--release` run FAIL (release_7); top FAIL, top with the ECO partition and its `--release` run FAIL (release_5) | release_7, release_5 |
+| ECO changed cells | at most 3% of the partition's | 1.55% (515 of 33,323) | release_8 |
+| sign-off | SIGNOFF PASS | partition FAIL (hold -0.09 ps), ECO partition FAIL (setup -2.5 ps) (release_8); top FAIL, top with the ECO partition and its `--release` run FAIL (release_5) | release_8, release_5 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
