@@ -69,6 +69,9 @@ yet through a release run:
   53.1 to 40.8 ps after the mean, setup_ready -5.8 ps before the repair,
   -2.0 ps after the route; runs east_shift_1), setup repair on every
   failing endpoint, and a threshold-voltage swap keeps its nets' wires.
+  On release_7's top the stage's sign-off then read port skew 37.5 ps at
+  SS (passes), with setup -4.5 ps and hold -7.1 ps left for its second
+  round (runs east_shift_2).
 
 signoff/pending gives each open item with its figure and cause.
 
