@@ -24,12 +24,14 @@ The design is **not signed off**. Neither level has SIGNOFF PASS from a
 release run.
 
 The last release run, release_8 (`SIGNOFF_RELEASE=1 make signoff` from a
-clean checkout of 68e14bf, build/ under /var/cache and empty), had reached
-the top's route when this status was written (runs/README.rst,
-release_8). Its partition, late ECO and their own checks are below; the
-top's figures are still release_5's (ba413a0), since release_7's top ECO
-stage stopped on DRT-1231 (runs drt_1231).
+clean checkout of 68e14bf, build/ under /var/cache and empty), ran to its
+end (runs/README.rst, release_8).
 
+- Top (`mpa_top`, release_8): SIGNOFF FAIL, 25 groups passing. Port skew
+  38.4 ps at SS and the static drop (1.04% VDD, 0.97% VSS) now pass; setup
+  misses by 7.2 ps at SS on 12 setup_ready paths into the output register,
+  and levels stays open on the partition. The top with the ECO partition
+  reads the same.
 - Partition (`mpa_part`, release_8): SIGNOFF FAIL, 26 check groups
   passing, on one hold path alone: -0.09 ps at FF into the link receiver's
   FIFO, which the fourth ECO round read at +6.1 ps. Port skew 22.8 ps at
@@ -39,9 +41,6 @@ stage stopped on DRT-1231 (runs drt_1231).
   3%), outline, pins and macros unchanged. The ECO partition reads SIGNOFF
   FAIL on setup alone: -2.5 ps at SS on one endpoint through the changed
   unpack logic; no slew pin, hold and port skew pass.
-- Top (`mpa_top`, release_5): SIGNOFF FAIL on port skew (51.2 ps at SS
-  against 44.45, the output register's clock leaves), the static drop
-  (2.44% VDD, 2.51% VSS against 2.0%, before the cut pins) and levels.
 - Own scripts: scan shift (6 chains) and the reset simulation pass on the
   partition (release_8); at the top, release_5's figures stand (scan shift
   of all 56 chains, reset, targets pass; flat timing meets every slack, its
