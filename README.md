@@ -91,17 +91,17 @@ signoff/pending gives each open item with its figure and cause.
 | hold at FF, partition | 0 or better | -0.09 ps on 1 endpoint (fails); ECO partition +1.7 ps | release_8 |
 | clock slew, partition | at most 60 ps at TT | 55.9 ps; port skew 22.8 ps (ECO partition 23.3 ps) | release_8 |
 | pin slew, partition | at most 320 ps | none over (worst 300 ps); ECO partition none over (worst 302.8 ps) | release_8 |
-| setup at SS, top | 0 or better | +0.03 ps | release_5 |
+| setup at SS, top | 0 or better | -7.2 ps on 12 setup_ready paths (fails) | release_8 |
 | hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | slew passes; port skew 51.2 ps on 41 of 896 port registers at the east end (fails, now listed) | release_5 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew 38.1 ps; port skew 38.4 ps | release_8 |
 | flat timing | 0 or better | setup +1.5 ps at SS, hold +3.9 ps at SS and +5.0 ps at FF; with the ECO partition +3.7, +0.3, +2.6 ps; views apart on 4 paths (open) | release_5 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
 | static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_8 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 2.44%, VSS 2.51% (open; an estimate, partition power from its own run) | release_5 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.04%, VSS 0.97% (an estimate, partition power from its own run) | release_8 |
 | ECO changed cells | at most 3% of the partition's | 1.55% (515 of 33,323) | release_8 |
-| sign-off | SIGNOFF PASS | partition FAIL (hold -0.09 ps), ECO partition FAIL (setup -2.5 ps) (release_8); top FAIL, top with the ECO partition and its `--release` run FAIL (release_5) | release_8, release_5 |
+| sign-off | SIGNOFF PASS | partition FAIL (hold -0.09 ps), ECO partition FAIL (setup -2.5 ps), top and top with the ECO partition FAIL (setup -7.2 ps, levels) | release_8 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
