@@ -20,59 +20,42 @@ runs/release_5/part_final.png shows the routed partition.
 
 ## Status
 
-The design is **not signed off**. Neither level has SIGNOFF PASS from a
-release run.
+The design is **not yet signed off at the top**. The partition and the ECO
+partition have SIGNOFF PASS from a release run; the top's result from the
+same run is recorded in runs/README.rst (release_9) once it has finished.
 
-The last release run, release_8 (`SIGNOFF_RELEASE=1 make signoff` from a
-clean checkout of 68e14bf, build/ under /var/cache and empty), ran to its
-end (runs/README.rst, release_8).
+The last release run, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
+clean checkout of 63bb686, build/ under /var/cache and empty; runs/README.rst,
+release_9):
 
-- Top (`mpa_top`, release_8): SIGNOFF FAIL, 25 groups passing. Port skew
-  38.4 ps at SS and the static drop (1.04% VDD, 0.97% VSS) now pass; setup
-  misses by 7.2 ps at SS on 12 setup_ready paths into the output register,
-  and levels stays open on the partition. The top with the ECO partition
-  reads the same.
-- Partition (`mpa_part`, release_8): SIGNOFF FAIL, 26 check groups
-  passing, on one hold path alone: -0.09 ps at FF into the link receiver's
-  FIFO, which the fourth ECO round read at +6.1 ps. Port skew 22.8 ps at
-  SS, clock slew 55.9 ps at TT, no pin over the slew limit, setup +5.7 ps,
-  drop 0.94% / 0.75% with the power pins in five pieces.
-- Late ECO (release_8): 515 of 33,323 placed cells changed (1.55%, limit
-  3%), outline, pins and macros unchanged. The ECO partition reads SIGNOFF
-  FAIL on setup alone: -2.5 ps at SS on one endpoint through the changed
-  unpack logic; no slew pin, hold and port skew pass.
-- Own scripts: scan shift (6 chains) and the reset simulation pass on the
-  partition (release_8); at the top, release_5's figures stand (scan shift
-  of all 56 chains, reset, targets pass; flat timing meets every slack, its
-  view comparison then failed on 4 paths, and on dev_6's top it passed
-  within 10 ps).
+- Partition (`mpa_part`, release_9): **SIGNOFF PASS**, 28 groups. Setup
+  +10.8 ps at SS, hold +10.1 ps at FF, port skew 21.4 ps at SS, clock slew
+  47.1 ps at TT, no pin over the slew limit, drop 0.94% VDD and 0.75% VSS.
+  Scan shift (6 chains) and the reset simulation pass.
+- Late ECO and ECO partition (`mpa_part_eco`, release_9): **SIGNOFF PASS**,
+  29 groups. 479 of 33,317 placed cells changed (1.44%, limit 3%); outline,
+  pins and macros unchanged; setup +1.1 ps, hold +2.1 ps, port skew
+  36.8 ps at SS.
+- Top (`mpa_top`): release_8's figures stand until release_9's top is
+  recorded: SIGNOFF FAIL, 25 groups passing, setup -7.2 ps at SS on 12
+  setup_ready paths into the output register; port skew 38.4 ps and the
+  static drop (1.04% VDD, 0.97% VSS) pass. The top with the ECO partition
+  read the same. Scan shift, reset and targets passed; flat timing missed
+  func setup by 13.4 ps at SS and hold by 0.1 ps at FF (release_8).
 
-In release_8 and shown there: the fourth round's chain-end move (port
-skew 48.6 to 22.8 ps), the power pins cut on the routed partition (292db6f;
-cut at the floorplan they had changed the placement, dev_7), and the late
-ECO's buffers at the record registers (5b68d15; setup -29.2 to -2.5 ps, 10
-slew pins to none). In release_8 but not yet shown there: the top ECO's
-DRT-1231 retry over a 2 um neighbourhood (2e2ee3b; it routed release_7's
-top to 0 violations) and the east branch shift (68e14bf).
+release_9 carries, over release_8: the partition's fifth ECO round
+(22ebf78; it ran and found nothing to mend, since the fourth round's result
+met both corners), the late ECO's re-route of slow nets and its SLVT swaps
+of frozen gates on paths that still miss (35617c4; no net needed the
+re-route, 7 frozen gates were swapped, and setup went from the changed
+cells' -2.5 ps in release_8 to +1.1 ps here), and the top ECO's east branch
+balance with setup repair on every failing endpoint (294dad9, 1fab569; on
+release_7's top, runs east_shift_2, port skew 37.5 ps at SS with setup
+-4.5 ps and hold -7.1 ps left for its second round).
 
-After 68e14bf, each shown on a development build or still under test, not
-yet through a release run:
-
-- Partition ECO round 5 (22ebf78): on round 4's result and its own
-  extraction, only where setup or hold misses.
-- Late ECO (35617c4 and before): nets over 300 ps of slew after the route
-  are routed again alone, then their drivers and the frozen gates on a path
-  that still misses take their SLVT twins where hold allows.
-- Top ECO (294dad9, 1fab569): the east branch's late leaves take their
-  SLVT twins before any delay cell does (release_7's top: latest register
-  53.1 to 40.8 ps after the mean, setup_ready -5.8 ps before the repair,
-  -2.0 ps after the route; runs east_shift_1), setup repair on every
-  failing endpoint, and a threshold-voltage swap keeps its nets' wires.
-  On release_7's top the stage's sign-off then read port skew 37.5 ps at
-  SS (passes), with setup -4.5 ps and hold -7.1 ps left for its second
-  round (runs east_shift_2).
-
-signoff/pending gives each open item with its figure and cause.
+signoff/pending held no sign-off row for release_9 (its header lists
+release_8's misses and their fixes); a miss of release_9 goes back there
+with its figure and run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,10 +70,10 @@ signoff/pending gives each open item with its figure and cause.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +5.7 ps (sign-off); ECO partition -2.5 ps on 1 endpoint (fails) | release_8 |
-| hold at FF, partition | 0 or better | -0.09 ps on 1 endpoint (fails); ECO partition +1.7 ps | release_8 |
-| clock slew, partition | at most 60 ps at TT | 55.9 ps; port skew 22.8 ps (ECO partition 23.3 ps) | release_8 |
-| pin slew, partition | at most 320 ps | none over (worst 300 ps); ECO partition none over (worst 302.8 ps) | release_8 |
+| setup at SS, partition | 0 or better | +10.8 ps (sign-off); ECO partition +1.1 ps | release_9 |
+| hold at FF, partition | 0 or better | +10.1 ps (sign-off); ECO partition +2.1 ps | release_9 |
+| clock slew, partition | at most 60 ps at TT | 47.1 ps; port skew 21.4 ps (ECO partition 36.8 ps) | release_9 |
+| pin slew, partition | at most 320 ps | none over (worst 288 ps); ECO partition none over (worst 290 ps) | release_9 |
 | setup at SS, top | 0 or better | -7.2 ps on 12 setup_ready paths (fails) | release_8 |
 | hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew 38.1 ps; port skew 38.4 ps | release_8 |
@@ -98,10 +81,10 @@ signoff/pending gives each open item with its figure and cause.
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_8 |
+| static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_9 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.04%, VSS 0.97% (an estimate, partition power from its own run) | release_8 |
-| ECO changed cells | at most 3% of the partition's | 1.55% (515 of 33,323) | release_8 |
-| sign-off | SIGNOFF PASS | partition FAIL (hold -0.09 ps), ECO partition FAIL (setup -2.5 ps), top and top with the ECO partition FAIL (setup -7.2 ps, levels) | release_8 |
+| ECO changed cells | at most 3% of the partition's | 1.44% (479 of 33,317) | release_9 |
+| sign-off | SIGNOFF PASS | partition PASS, ECO partition PASS (release_9); top and top with the ECO partition FAIL (setup -7.2 ps, levels; release_8) | release_9, release_8 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
