@@ -9,14 +9,14 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/release_5/top_final.png" width="600" alt="routed top">
+<img src="runs/release_9/top_final.png" width="600" alt="routed top">
 
-The routed top (runs/release_5): eight partitions in two rows, the lower row
+The routed top after its ECO stage (runs/release_9): eight partitions in two rows, the lower row
 mirrored, the spine between them with each column's register stacks under
 its partitions' `pair_data` pins, and the output FIFO at the east end
 against the setup pins. The clock ports enter on the north edge above the
-root of the clock H-tree (runs/release_5/top_clock_tree.png), and
-runs/release_5/part_final.png shows the routed partition.
+root of the clock H-tree (runs/release_9/top_clock_tree.png), and
+runs/release_9/part_final.png shows the routed partition.
 
 ## Status
 
