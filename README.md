@@ -20,9 +20,9 @@ runs/release_9/part_final.png shows the routed partition.
 
 ## Status
 
-The design is **not yet signed off at the top**. The partition and the ECO
-partition have SIGNOFF PASS from a release run; the top's result from the
-same run is recorded in runs/README.rst (release_9) once it has finished.
+Both levels have **SIGNOFF PASS** from one release run, release_9: the
+partition, the top, the ECO partition and the top with it. The project's
+own flat timing still fails (below), so the design is not yet closed.
 
 The last release run, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
 clean checkout of 63bb686, build/ under /var/cache and empty; runs/README.rst,
@@ -36,12 +36,16 @@ release_9):
   29 groups. 479 of 33,317 placed cells changed (1.44%, limit 3%); outline,
   pins and macros unchanged; setup +1.1 ps, hold +2.1 ps, port skew
   36.8 ps at SS.
-- Top (`mpa_top`): release_8's figures stand until release_9's top is
-  recorded: SIGNOFF FAIL, 25 groups passing, setup -7.2 ps at SS on 12
-  setup_ready paths into the output register; port skew 38.4 ps and the
-  static drop (1.04% VDD, 0.97% VSS) pass. The top with the ECO partition
-  read the same. Scan shift, reset and targets passed; flat timing missed
-  func setup by 13.4 ps at SS and hold by 0.1 ps at FF (release_8).
+- Top (`mpa_top`, release_9): **SIGNOFF PASS**, 29 groups. Setup +1.0 ps
+  at SS, hold +3.5 ps at FF, port skew 37.3 ps at SS, clock slew 36.4 ps at
+  TT, drop 1.09% VDD and 0.97% VSS (an estimate). The top with the ECO
+  partition: **SIGNOFF PASS**, 29 groups.
+- Own scripts (release_9): scan shift of all 56 chains, the reset
+  simulation and the targets pass at both builds. Flat timing fails at
+  both: func setup -6.2 ps at SS on 114 endpoints inside the top, where
+  the top's own sign-off reads +1.0 ps (not traced), and the view
+  comparison puts one path (`u_part5/u_link_rx/credit` to `ms_credit[5]`
+  at FF) 14.0 ps from flat timing.
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
@@ -53,9 +57,8 @@ balance with setup repair on every failing endpoint (294dad9, 1fab569; on
 release_7's top, runs east_shift_2, port skew 37.5 ps at SS with setup
 -4.5 ps and hold -7.1 ps left for its second round).
 
-signoff/pending held no sign-off row for release_9 (its header lists
-release_8's misses and their fixes); a miss of release_9 goes back there
-with its figure and run.
+signoff/pending holds no sign-off row; its one open item is the project's
+own flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,17 +77,17 @@ with its figure and run.
 | hold at FF, partition | 0 or better | +10.1 ps (sign-off); ECO partition +2.1 ps | release_9 |
 | clock slew, partition | at most 60 ps at TT | 47.1 ps; port skew 21.4 ps (ECO partition 36.8 ps) | release_9 |
 | pin slew, partition | at most 320 ps | none over (worst 288 ps); ECO partition none over (worst 290 ps) | release_9 |
-| setup at SS, top | 0 or better | -7.2 ps on 12 setup_ready paths (fails) | release_8 |
-| hold, top | 0 or better | +0.07 ps at FF (sign-off) | release_5 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | slew 38.1 ps; port skew 38.4 ps | release_8 |
-| flat timing | 0 or better | setup +1.5 ps at SS, hold +3.9 ps at SS and +5.0 ps at FF; with the ECO partition +3.7, +0.3, +2.6 ps; views apart on 4 paths (open) | release_5 |
+| setup at SS, top | 0 or better | +1.0 ps (sign-off) | release_9 |
+| hold, top | 0 or better | +3.5 ps at FF (sign-off) | release_9 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew 36.4 ps; port skew 37.3 ps | release_9 |
+| flat timing | 0 or better | func setup -6.2 ps at SS on 114 endpoints inside the top (fails); hold +5.5 ps at FF; one view path 14.0 ps apart (fails) | release_9 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
 | static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_9 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.04%, VSS 0.97% (an estimate, partition power from its own run) | release_8 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.09%, VSS 0.97% (an estimate, partition power from its own run) | release_9 |
 | ECO changed cells | at most 3% of the partition's | 1.44% (479 of 33,317) | release_9 |
-| sign-off | SIGNOFF PASS | partition PASS, ECO partition PASS (release_9); top and top with the ECO partition FAIL (setup -7.2 ps, levels; release_8) | release_9, release_8 |
+| sign-off | SIGNOFF PASS | PASS for the partition, the ECO partition, the top and the top with the ECO partition | release_9 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
