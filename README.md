@@ -41,11 +41,12 @@ release_9):
   TT, drop 1.09% VDD and 0.97% VSS (an estimate). The top with the ECO
   partition: **SIGNOFF PASS**, 29 groups.
 - Own scripts (release_9): scan shift of all 56 chains, the reset
-  simulation and the targets pass at both builds. Flat timing fails at
-  both: func setup -6.2 ps at SS on 114 endpoints inside the top, where
-  the top's own sign-off reads +1.0 ps (not traced), and the view
-  comparison puts one path (`u_part5/u_link_rx/credit` to `ms_credit[5]`
-  at FF) 14.0 ps from flat timing.
+  simulation and the targets pass at both builds. Flat timing fails on
+  the frozen build: func setup -6.2 ps at SS on 114 endpoints that cross
+  no partition pin (not traced; both levels' own sign-off meet setup).
+  With the ECO partition every flat slack is met (+0.1 ps setup at SS).
+  At both, the view comparison puts the partitions' `credit` to
+  `ms_credit` paths at FF 13.3 to 14.0 ps from flat timing (limit 10 ps).
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
@@ -80,7 +81,7 @@ own flat timing.
 | setup at SS, top | 0 or better | +1.0 ps (sign-off) | release_9 |
 | hold, top | 0 or better | +3.5 ps at FF (sign-off) | release_9 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew 36.4 ps; port skew 37.3 ps | release_9 |
-| flat timing | 0 or better | func setup -6.2 ps at SS on 114 endpoints inside the top (fails); hold +5.5 ps at FF; one view path 14.0 ps apart (fails) | release_9 |
+| flat timing | 0 or better | func setup -6.2 ps at SS on 114 endpoints (fails), hold +5.5 ps at FF; ECO build +0.1 ps and +1.7 ps; `ms_credit` view paths 13.3 to 14.0 ps apart (fails) | release_9 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
