@@ -264,8 +264,9 @@ the counts expect, and sets ``STATUS.format_error``.
 
 The dispatcher gives sequence numbers in submission order, modulo 1024, and each
 core receives its meshlets in increasing order. A partition holds at most eight
-meshlets (its meshlet table), 512 positions and 512 records, so far fewer than
-1024 meshlets are ever in flight and sequence numbers never alias.
+meshlets (its meshlet table), so far fewer than 1024 meshlets are ever in
+flight and sequence numbers never alias. Its stores hold 512 positions and 512
+records, and a record's place is freed once unpack has read it.
 
 Credits after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,12 +373,13 @@ Latency
 
 Let C be the cycle in which the last beat of a meshlet is on ``ms_data``. When
 the engine is idle (no turn held, output FIFO empty, ``setup_ready`` high), the
-meshlet's sequence number is the expected one, and no two slots of a pair need
-different rows of one bank, each surviving triangle of quad q is on
-``setup_data`` by cycle C + 12 + q, as long as the meshlet has at most two
-survivors in every quad. This follows from the read path: quad q is read by
-cycle C + 3 + q, and a triangle is on ``setup_data`` at most nine cycles after
-the read of the quad that completes its pair.
+partition's core side holds a delivered view enable (``STATUS.enable_valid``),
+the meshlet's sequence number is the expected one, and no two slots of a pair
+need different rows of one bank, each surviving triangle is on ``setup_data``
+by cycle C + 12 + q (q being the quad that holds the triangle), as long as the
+meshlet has at most two survivors in every quad. This follows from the read
+path: quad q is read by cycle C + 3 + q, and a triangle is on ``setup_data`` at
+most nine cycles after the read of its own quad.
 
 Positions are stored in arrival order: vertex i of a meshlet sits at store
 address (b + i) mod 512, where b is the total vertex count of the partition's
@@ -450,9 +452,9 @@ registered at the top from the FIFO's next state and again in the partition,
 and a pair reaches the FIFO five edges after its issue, through the spine's
 column register, so up to seven pairs can arrive after the FIFO state that
 raised the stop: the top raises ``pair_stop`` while any beat waits behind the
-output register, and never earlier, so the FIFO's eighth entry is used. With ``setup_ready`` held high, ``pair_stop`` never
-rises. Between meshlets the setup link is idle for five cycles at least (the
-turn gap).
+output register, and never earlier, so the FIFO's eighth entry is used. With
+``setup_ready`` held high, ``pair_stop`` never rises, and the setup link is idle
+for at least five cycles between meshlets (the turn gap).
 
 Control ring
 ------------
@@ -532,7 +534,7 @@ Registers
      - ``RELEASES``
      - RO
      - 0
-     - meshlets released to the dispatcher, modulo 256
+     - meshlets whose release the dispatcher has accepted, modulo 256
 
 .. list-table:: Partition node (hop 1 to P)
    :header-rows: 1
@@ -564,9 +566,9 @@ ring domain. Each node keeps a four-phase request and acknowledge handshake
 running between its two domains: the ring side sends ``VIEW_ENABLE`` down, and
 the core side answers with its status values, which the ring side keeps. A
 handshake completes at least once every 16 ring cycles while neither domain is in
-reset, so a read returns a core value at most 16 ring cycles old. Either reset
-returns the handshake to idle, and it starts again once both domains are out of
-reset.
+reset, so a read returns a core value at most 16 ring cycles old at the edge at
+which the serving node puts out the data byte. Either reset returns the
+handshake to idle, and it starts again once both domains are out of reset.
 
 View enable
 ~~~~~~~~~~~
@@ -574,9 +576,12 @@ View enable
 Each partition's core side keeps a copy of ``VIEW_ENABLE`` that unpack uses.
 The copy is loaded by every handshake, and unpack samples it when it starts
 reading a meshlet's records, so a change takes effect at a meshlet boundary.
-A meshlet whose records are read after a written value has reached the core side
-is culled against the new value; the core side holds it within 32 ring cycles of
-the end of the write frame at the serving node.
+A meshlet's records are read as soon as it is stored in whole and the
+partition's earlier meshlets have been read, while the pair queue has room,
+which can be well before its turn. A meshlet whose records are read after a
+written value has reached the core side is culled against the new value; the
+core side holds it within 32 ring cycles of the end of the write frame at the
+serving node.
 
 After a core reset the copy is marked not valid (``STATUS.enable_valid`` reads 0
 once the mirror refreshes), and unpack waits before the first meshlet until a
@@ -589,8 +594,10 @@ Resets
 ------
 
 Both resets are asynchronous at the top's ports and are synchronized by two
-flops, then distributed through two registers to every partition. Every flop is
-reset synchronously or not at all. Each domain's reset acts alone.
+flops, then distributed through two registers to every partition. A reset acts
+if it is low at one or more rising edges of its clock, and a shorter pulse may
+be missed. Every flop is reset synchronously or not at all. Each domain's reset
+acts alone.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +612,9 @@ reset synchronously or not at all. Each domain's reset acts alone.
        are low as sampled from the sixth ``clk_core`` edge after ``rst_core_n``
        falls (two synchronizer and two distribution stages, the output
        register, and one cycle of synchronizer uncertainty) until the reset has
-       left every partition; ``ms_valid`` is
-       ignored during the reset. After it, credits are returned as above, and the first
+       left every partition. ``ms_valid`` is ignored from the sixth
+       ``clk_core`` edge after ``rst_core_n`` falls until the reset ends.
+       After the reset, credits are returned as above, and the first
        meshlet waits for the view enable. The engine's cores and dispatcher take
        the same reset: the link senders' credit counts go to zero and the
        dispatcher's sequence counter restarts at 0. Ring registers keep their
@@ -615,7 +623,9 @@ reset synchronously or not at all. Each domain's reset acts alone.
      - Returns the ring registers to their reset values and drops any frame in
        flight. ``ring_out`` is 8'h00 as sampled from the sixth ``clk_ring``
        edge after ``rst_ring_n`` falls until the reset ends, and the core copies
-       of the view enable hold 4'hF by edge R+24. Triangles keep flowing.
+       of the view enable hold 4'hF by edge R+24. After a ring reset alone the
+       ring-side copies of core values read 0 until the first handshake
+       refreshes them, by edge R+24. Triangles keep flowing.
        The outside ring master keeps ``ring_in`` at 8'h00 during the reset and
        may start a frame at edge R+5 of ``clk_ring`` or later, where R is the
        first ``clk_ring`` edge at which ``rst_ring_n`` is high (two

@@ -873,11 +873,13 @@ register's last beat into the FIFO; its valid and last bits are now reset
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 7991afc. From then on an RTL change needs a
+The RTL was frozen at commit 7991afc. From then on an RTL change needs a
 reason from a report, a review or a failing test, and names it. The bench
 passes its twelve runs on it (1.599 triangles a clock on opt64), and the
 sign-off command's function checks (lock, design, bench, coverage, mutants)
-pass on it.
+pass on it. The signed-off partition and top (release_9) are built from the
+RTL of commit 63bb686, which is the frozen RTL with the changes listed under
+Changes after freeze.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
@@ -897,6 +899,19 @@ SS, because synthesis had folded it together with state into the output
 register's selects ahead of their 808-way fan-out. Every register behind the
 input now has a final 2:1 select of its own, kept as a module in synthesis
 (``mpa_ready_select``), with ``setup_ready`` as the select of its last gate.
+
+In the partition, the link receiver (``mpa_link_rx``) keeps one copy of its
+FIFO read pointer and empty flag for each 16-bit slice of the head beat, nine
+in all, the last of them holding the kind and last bits. A single pointer
+drove all 131 eight-way multiplexers of the head beat and set the partition's
+worst setup path on part_route_3 (-190.8 ps at SS). The copies' registers are
+kept in synthesis, which would otherwise merge them again.
+
+In the reset distribution (``mpa_reset_dist``), the keep on each copy of the
+core reset's second stage sits on the copy's always block instead of its
+register, so that each partition's copy can be placed beside its pin. With
+the keep on the register alone, synthesis merged the nine copies into one at
+the west end, and flat timing on top_route_3 read -131.3 ps at ``u_part7``.
 
 Top floorplan as built
 ~~~~~~~~~~~~~~~~~~~~~~

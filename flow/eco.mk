@@ -8,8 +8,9 @@ ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/model.patch
 
 .PHONY: eco-rtl eco-bench eco-bench-frozen eco-model
 
-# The copy is of the working tree, or of a commit given as ECO_FROM (the RTL
-# freeze, 7991afc, for the database's own sources). An unpatched copy stays
+# The copy is of the working tree, or of a commit given as ECO_FROM. The
+# signed-off databases of release_9 were built from the RTL of 63bb686, so
+# ECO_FROM=63bb686 gives the database's own sources. An unpatched copy stays
 # beside it for eco-bench-frozen. A patch that does not apply exactly stops
 # the build, and no reject file is kept.
 ECO_FROM ?=
