@@ -47,9 +47,9 @@ flavours=$(grep -h -o -E '_ASAP7_75t_(SL|L|R)\b' "$part_netlist" "$top_netlist" 
 [ -n "$flavours" ] || cannot "no ASAP7 standard cells in the netlists"
 
 # The kit's clock gates carry a condition on their falling CLK to GCLK arc
-# that disables the arc once the gate is held open (scan_en at 1), which
-# stops the clock at every gate in shift. The condition is dropped in a copy
-# of the SEQ files, so the gated registers are timed in shift too.
+# that disables the arc wherever the gate is held open (SE at 1), which
+# would stop the clock at that gate. The condition is dropped in a copy of
+# the SEQ files, as sign-off and the partition views read them.
 libs_for() {
     local corner=$1 flavour vt file
     for flavour in $flavours; do
@@ -133,6 +133,10 @@ missed=0
                     if (!done) { print "ERROR " mode " " corner ": the session stopped early (" logfile ")"; exit }
                     split("setup_slack_ps setup_tns_ps setup_failing hold_slack_ps hold_tns_ps hold_failing cells", keys)
                     for (k = 1; k <= 7; k++) if (!(keys[k] in value)) { print "ERROR " mode " " corner ": no " keys[k]; exit }
+                    if (mode == "shift") {
+                        split("scan_en_pins scan_en_setup_unreached scan_en_hold_unreached", scan)
+                        for (k = 1; k <= 3; k++) if (!(scan[k] in value)) { print "ERROR " mode " " corner ": no " scan[k]; exit }
+                    }
                     if (paths < 2) { print "ERROR " mode " " corner ": no crossing paths"; exit }
                     printf "%-5s %-6s %10s %12s %8s %10s %12s %8s %7s\n", mode, corner, value["setup_slack_ps"],
                         value["setup_tns_ps"], value["setup_failing"], value["hold_slack_ps"], value["hold_tns_ps"],
@@ -262,6 +266,13 @@ missed=$(awk '$1 == "FIGURE" && $2 ~ /_slack_ps$/ && $3 < 0' "$summary" | wc -l)
 if [ "$missed" -gt 0 ]; then
     echo "FLAT MISS: $missed negative slacks"
     awk '$1 == "FIGURE" && $2 ~ /_slack_ps$/ && $3 < 0 { print "  " $2 " " $3 }' "$summary"
+    status=1
+fi
+unreached=$(awk '$1 == "FIGURE" && (($2 ~ /_scan_en_(setup|hold)_unreached$/ && $3 > 0) ||
+                                      ($2 ~ /_scan_en_pins$/ && $3 == 0))' "$summary" | wc -l)
+if [ "$unreached" -gt 0 ]; then
+    echo "FLAT MISS: scan_en does not reach every SE pin by a timed path"
+    awk '$1 == "FIGURE" && $2 ~ /_scan_en_/ { print "  " $2 " " $3 }' "$summary"
     status=1
 fi
 apart=$(grep -c 'FAIL$' "$views_summary")

@@ -144,6 +144,24 @@ foreach {check side} {setup max hold min} {
 
 step slack
 
+# Shift mode times scan_en as data: a timed path to every SE pin of both
+# levels, for setup and for hold
+if {$::env(FLAT_MODE) eq "shift"} {
+    source [file join [file dirname [info script]] scan_enable_paths.tcl]
+    if {[catch {scan_enable_paths} coverage]} {
+        cannot "scan_en paths: $coverage"
+    }
+    emit RESULT scan_en_pins [dict get $coverage pins]
+    foreach check {setup hold} {
+        set missing [dict get $coverage $check missing]
+        emit RESULT scan_en_${check}_unreached [llength $missing]
+        foreach name [lrange $missing 0 4] {
+            puts "scan_en: no timed $check path to $name"
+        }
+    }
+    step scan_en
+}
+
 # Worst paths through the partition pins
 set boundary [get_pins u_part*/*]
 sta::set_report_path_format full_clock_expanded

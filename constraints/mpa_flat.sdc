@@ -18,6 +18,10 @@ foreach {name cells} [list ring_to_core $ring_to_core core_to_ring $core_to_ring
         error "$name matches [llength $cells] cells, not the same number in every partition"
     }
 }
+# The bounds end at the data pins, so that in shift mode scan_en keeps its
+# own 10 ns check into the same flops' SE pins.
+set ring_to_core [get_pins -of_objects $ring_to_core -filter "name == D"]
+set core_to_ring [get_pins -of_objects $core_to_ring -filter "name == D"]
 
 # Ring to core: the request synchronizer and the value held under the
 # request, bounded to one core period

@@ -67,14 +67,15 @@ set_input_delay {*}$core -min 0 $scan_core_inputs
 
 # Flow only: scan_en reaches all 5,165 scan flops and keeps its hold check,
 # but gets ten core cycles of setup. Sign-off's func mode holds it at 0, and
-# in shift mode it moves with the 10 ns clock, so one core cycle would only
-# draw repair on a tree that no functional path uses.
+# its shift mode times it as data on the 10 ns clock to every SE pin, so one
+# core cycle would only draw repair on a tree that no functional path uses.
 if {![info exists ::mpa_part_mode]} {
     set_multicycle_path 10 -setup -from [get_ports scan_en]
     set_multicycle_path 9 -hold -from [get_ports scan_en]
     # Its budget counts from clk_core, so its paths to the ring's scan flops
-    # and clock gate would be timed across the asynchronous clocks. Sign-off's
-    # shift mode times them at the common 10 ns.
+    # and clock gate would be timed across the asynchronous clocks. They are
+    # timed only in sign-off's shift mode, where both clocks run in phase at
+    # 10 ns.
     set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
 }
 set_output_delay {*}$core -max 400 $scan_core_outputs

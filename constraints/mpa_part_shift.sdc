@@ -1,9 +1,11 @@
-# mpa_part scan shift mode (ps, fF): both clocks at 100 MHz, every port 4000 ps
+# mpa_part scan mode (ps, fF): both clocks at 100 MHz, every port 4000 ps
 
-# Shift is held on for the whole mode, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held. It switches between shift and capture on the 10 ns
+# clock in every pattern, so it is timed as data like the other scan ports,
+# to every scan flop's SE pin and every clock gate's test enable on both
+# clocks, and the flops' functional inputs are timed for the capture cycle.
 
-# Clocks
+# Clocks, driven in phase by the tester, so paths between them are timed
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -53,9 +55,10 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Ring and core crossings, all inside mpa_ring_bridge, bounded as in
 # functional mode. Each capture is a synchronizer's first stage or a register
 # loaded only under the other side's synchronized qualifier, so hold across
-# the crossing is not a real check.
-set ring_to_core [get_cells -hierarchical {*/u_request_sync/stage1* */core_held*}]
-set core_to_ring [get_cells -hierarchical {*/u_acknowledge_sync/stage1* */ring_copy*}]
+# the crossing is not a real check. The bounds end at the data pins, so that
+# scan_en keeps its own 10 ns check into the same flops' SE pins.
+set ring_to_core [get_pins -of_objects [get_cells -hierarchical {*/u_request_sync/stage1* */core_held*}] -filter "name == D"]
+set core_to_ring [get_pins -of_objects [get_cells -hierarchical {*/u_acknowledge_sync/stage1* */ring_copy*}] -filter "name == D"]
 
 # Ring to core: the request synchronizer and the value held under the
 # request, bounded to one core period

@@ -14,13 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan enable
+# Scan enable. Shift mode leaves it free: it switches between shift and
+# capture on the 10 ns clock in every pattern, so it is timed as data to
+# every SE pin, clock gate test enable and partition scan_en pin.
 if {$mode eq "func"} {
     # Functional mode: scan shift is off.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$shift} {
-    # Shift mode: every scan flop takes its scan input.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Derates
@@ -115,14 +114,15 @@ if {$mode eq "func"} {
 
 if {$mode eq "flow"} {
     # Flow only: scan_en keeps its hold check but gets ten core cycles of
-    # setup. Sign-off's func mode holds it constant and in shift it moves with
-    # the 10 ns clock, so one core cycle from the west edge to the east
-    # columns would only draw repair.
+    # setup. Sign-off's func mode holds it constant and its shift mode times
+    # it as data on the 10 ns clock, so one core cycle from the west edge to
+    # the east columns would only draw repair.
     set_multicycle_path 10 -setup -from [get_ports scan_en]
     set_multicycle_path 9 -hold -from [get_ports scan_en]
     # Its budget counts from clk_core, so its paths to the ring's scan flops
-    # and clock gate would be timed across the asynchronous clocks. Sign-off's
-    # shift mode times them at the common 10 ns.
+    # and clock gate would be timed across the asynchronous clocks. They are
+    # timed only in sign-off's shift mode, where both clocks run in phase at
+    # 10 ns.
     set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
     # The scan data ports likewise: in sign-off's shift mode they move with
     # the 10 ns clock, and sign-off's func mode holds scan_en at 0, where no

@@ -78,8 +78,10 @@ Clocks
      - the ring nodes and the ring side of each handshake
 
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold
-uncertainty 8 ps in every mode. In scan shift ``scan_en`` is high and both
-clocks run at 10 ns.
+uncertainty 8 ps in every mode. In scan mode (``shift``) both clocks run at
+10 ns from the tester, in phase, and ``scan_en`` is timed as data like the
+other scan ports, because it switches between shift and capture in every
+pattern.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the insertion delay is common to both sides of a port path. The engine's tree

@@ -30,7 +30,7 @@ Names
    * - resets
      - ``rst_core_n``, ``rst_ring_n``, active low
    * - modes
-     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` timed as data)
    * - sizing parameter
      - ``PARTITIONS``, 6 to 8, default 8
    * - sign-off configurations

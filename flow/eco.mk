@@ -66,7 +66,7 @@ ECO_PART_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(ECO_PART_WORK) NUM_CORES=$(ECO_PART_THREADS)
 ECO_PART_COUNT    = openroad -exit -no_init -threads $(ECO_PART_THREADS) flow/scripts/eco_count.tcl
 
-.PHONY: eco-part-synth eco-part eco-part-count eco-part-count-bad eco-part-views eco-top-gds
+.PHONY: eco-part-synth eco-part eco-part-count eco-part-count-bad eco-part-count-rewired eco-part-views eco-top-gds
 
 eco-part-synth:
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
@@ -100,9 +100,9 @@ eco-part:
 	$(ECO_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
 	$(MAKE) --no-print-directory eco-part-count
 
-# Added, removed, resized and moved cells against the frozen database's
-# placed cells, at most ECO_PART_LIMIT percent, with the outline, the pins
-# and the macros' places unchanged
+# Added, removed, resized, moved and rewired cells against the frozen
+# database's placed cells, each counted once, at most ECO_PART_LIMIT percent,
+# with the outline, the pins and the macros' places unchanged
 eco-part-count:
 	@test -f $(ECO_PART_RESULTS)/6_final.odb || { echo "run eco-part first"; exit 1; }
 	mkdir -p $(ECO_PART_REPORTS)
@@ -117,6 +117,26 @@ eco-part-count-bad:
 	  ECO_CHANGE_LIMIT=$(ECO_PART_LIMIT) $(ECO_PART_COUNT) > $(ECO_PART_REPORTS)/eco_count_bad.txt 2>&1; \
 	  status=$$?; cat $(ECO_PART_REPORTS)/eco_count_bad.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL [0-9]* of [0-9]* placed cells changed' $(ECO_PART_REPORTS)/eco_count_bad.txt
+
+# The count must also reject a database whose cells were only rewired: a
+# copy of ECO_REWIRE_FROM with the first input of 5% of its cells moved to
+# another cell's net, and nothing added, removed, resized or moved
+# (tests/cases/eco_rewire.tcl).
+ECO_REWIRE_FROM ?= $(ECO_PART_FROZEN)/6_final.odb
+ECO_REWIRE_OUT  ?= $(ECO_PART_REPORTS)/rewired
+eco-part-count-rewired:
+	@test -f $(ECO_REWIRE_FROM) || { echo "no $(ECO_REWIRE_FROM) to rewire"; exit 1; }
+	mkdir -p $(ECO_REWIRE_OUT)
+	REWIRE_FROM=$(ECO_REWIRE_FROM) REWIRE_TO=$(ECO_REWIRE_OUT)/rewired.odb REWIRE_PERCENT=5 \
+	  openroad -exit -no_init -no_splash tests/cases/eco_rewire.tcl > $(ECO_REWIRE_OUT)/rewire.txt 2>&1 || \
+	  { cat $(ECO_REWIRE_OUT)/rewire.txt; exit 1; }
+	grep '^rewired ' $(ECO_REWIRE_OUT)/rewire.txt
+	ECO_DB=$(ECO_REWIRE_OUT)/rewired.odb ECO_FROZEN_DB=$(ECO_REWIRE_FROM) \
+	  ECO_CHANGE_LIMIT=$(ECO_PART_LIMIT) $(ECO_PART_COUNT) > $(ECO_REWIRE_OUT)/count.txt 2>&1; \
+	  status=$$?; cat $(ECO_REWIRE_OUT)/count.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL [0-9]* of [0-9]* placed cells changed' $(ECO_REWIRE_OUT)/count.txt && \
+	  grep -q '^added, removed, resized and moved alone (sign-off.s figures): 0$$' $(ECO_REWIRE_OUT)/count.txt
+	@echo "eco-part-count-rewired: the rewired copy was failed"
 
 # Views of the ECO partition for the top's ECO sign-off, made as part-abstract
 # makes the frozen partition's, from the ECO partition's own sign-off run

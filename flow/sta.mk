@@ -133,3 +133,39 @@ flat-dev:
 	  DEV_DB=$(DEV_TOP_DB) DEV_NETLIST=$(CHECKS_DEV)/mpa_top/6_final.v \
 	  DEV_SPEF_DIR=$(CHECKS_DEV)/signoff/mpa_top/parasitics \
 	  openroad -exit -no_init -no_splash -threads 4 checks/flat_dev_inputs.tcl
+
+# scan_en timed as data in sign-off's shift mode: a timed path from it to
+# every scan flop's and clock gate's SE pin, and at the top to every
+# partition's scan_en pin, for setup and for hold (checks/scan_enable.tcl).
+# Each level is read as sign-off laid it out, on its SS parasitics.
+SCAN_EN_NAME   ?= mpa_part
+SCAN_EN_SDC    ?= constraints/$(if $(findstring top,$(SCAN_EN_NAME)),mpa_top,mpa_part)_shift.sdc
+SCAN_EN_DB     ?= build/signoff/$(SCAN_EN_NAME)/layout/final.odb
+SCAN_EN_SPEF   ?= build/signoff/$(SCAN_EN_NAME)/parasitics/SS.spef
+SCAN_EN_VIEWS  ?= build/mpa_part/views
+SCAN_EN_OUT    ?= $(CHECKS_OUT)/scan_en_$(SCAN_EN_NAME).txt
+SCAN_EN_CELLS   = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                    $(firstword $(sort $(wildcard $(DEV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+SCAN_EN_LIBS   ?= $(SCAN_EN_CELLS) $(DEV_LIB_DIR)/fakeregfile_64x64.lib $(DEV_LIB_DIR)/fakeregfile_128x64.lib \
+                  $(if $(findstring top,$(SCAN_EN_NAME)),$(SCAN_EN_VIEWS)/mpa_part_ss.lib)
+SCAN_EN_RUN     = SCAN_EN_LIBS="$(SCAN_EN_LIBS)" SCAN_EN_DB=$(SCAN_EN_DB) \
+                  openroad -exit -no_init -no_splash -threads 4 checks/scan_enable.tcl
+
+.PHONY: check-scan-en check-scan-en-bad
+
+check-scan-en:
+	mkdir -p $(dir $(SCAN_EN_OUT))
+	SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(SCAN_EN_RUN) > $(SCAN_EN_OUT) 2>&1; \
+	  status=$$?; cat $(SCAN_EN_OUT); exit $$status
+
+# The bad input is the partition's shift mode as it stood before scan_en was
+# timed: the same file with scan_en held at 1, where no path starts at it.
+check-scan-en-bad:
+	mkdir -p $(CHECKS_OUT)/bad_scan_en
+	{ echo 'set_case_analysis 1 [get_ports scan_en]'; cat constraints/mpa_part_shift.sdc; } \
+	  > $(CHECKS_OUT)/bad_scan_en/mpa_part_shift.sdc
+	SCAN_EN_SDC=$(CHECKS_OUT)/bad_scan_en/mpa_part_shift.sdc SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
+	  $(SCAN_EN_RUN) > $(CHECKS_OUT)/bad_scan_en/held.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/bad_scan_en/held.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL setup: [0-9]* SE pins have no timed path from scan_en' $(CHECKS_OUT)/bad_scan_en/held.txt
+	@echo "check-scan-en-bad: the shift mode with scan_en held was failed"

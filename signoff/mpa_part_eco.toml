@@ -19,9 +19,13 @@ gds = "build/mpa_part_eco/results/asap7/mpa_part/base/6_final.gds"
 start = "build/mpa_part/results/asap7/mpa_part/base/6_final.odb"
 keep = ["pins", "outline", "placement"]
 
-# At most 3% of the partition's instances added or changed
+# At most 3% of the partition's instances added or changed. Sign-off's
+# figures count added, removed, resized and moved cells only, not a kept
+# cell that was rewired (a spare taken into the new logic, a frozen gate on a
+# new net), so this goal is a lower bound. The 3% is judged on every changed
+# cell, each counted once, by make eco-part-count.
 [[goal]]
-figure = "eco_changed_pct"
+figure = "eco_placement_changed_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 3
 

@@ -32,7 +32,8 @@ done
 part_results=build/mpa_part/results/asap7/mpa_part/base
 top_results=build/mpa_top/results/asap7/mpa_top/base
 order=(part_function top_function coverage mutants
-       part_synth part_floorplan part_place part_floorplan_rules part_floorplan_rules_bad part_early
+       part_synth part_floorplan part_place part_floorplan_rules part_floorplan_rules_bad
+       part_scan_en part_scan_en_bad eco_count_rewired part_early
        part_views top_synth top_early top_floorplan_rules_bad)
 
 # Function: specification checks and the bench at both levels, then coverage
@@ -44,14 +45,20 @@ function_chain() {
     step mutants signoff run signoff/mpa_top.toml -j 4 --only mutants --out build/signoff/ci_mutants
 }
 
-# The partition's flow through placement with its floorplan rules and early
-# checks; then the partition's views, the top's synthesis and its early checks
+# The partition's flow through placement with its floorplan rules, the
+# scan_en and ECO count checks on the placed partition, and its early checks;
+# then the partition's views, the top's synthesis and its early checks
 flow_chain() {
     step part_synth make part-synth
     step part_floorplan make part-floorplan
     step part_place make part-place
     step part_floorplan_rules make part-check
     step part_floorplan_rules_bad make part-check-cases
+    step part_scan_en make check-scan-en SCAN_EN_DB=$part_results/3_place.odb SCAN_EN_SPEF= \
+        SCAN_EN_OUT=build/ci/scan_en_part.txt
+    step part_scan_en_bad make check-scan-en-bad SCAN_EN_DB=$part_results/3_place.odb SCAN_EN_SPEF=
+    step eco_count_rewired make eco-part-count-rewired ECO_REWIRE_FROM=$part_results/3_place.odb \
+        ECO_REWIRE_OUT=build/ci/eco_rewired
     step part_early signoff run signoff/mpa_part.toml -j 4 --early $part_results/3_place.odb --out build/signoff/ci_part_early
     step part_views make part-abstract PART_VIEW_DB=3_place.odb PART_VIEW_MODES=both
     step top_synth make top-synth

@@ -135,6 +135,8 @@ top_pid=$!
 
 (
     wait_for "$signoff_part_pid"
+    check scan_en_part make check-scan-en SCAN_EN_NAME=mpa_part
+    check scan_en_part_bad make check-scan-en-bad SCAN_EN_NAME=mpa_part
     check scan_shift_part make check-scan-part
     check reset_part make check-reset-part
     flow eco_rtl make eco-rtl
@@ -142,7 +144,9 @@ top_pid=$!
     check eco_bench_frozen make eco-bench-frozen
     flow eco_part make eco-part
     check eco_part_count make eco-part-count
+    check eco_part_count_rewired make eco-part-count-rewired
     check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $record_flag
+    check scan_en_part_eco make check-scan-en SCAN_EN_NAME=mpa_part_eco
     flow eco_part_views make eco-part-views
     check scan_shift_part_eco make check-scan-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
     check reset_part_eco make check-reset-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
@@ -164,12 +168,14 @@ if [ $top_status -eq 0 ]; then
         (
             flow eco_top_gds make eco-top-gds
             check signoff_top_eco signoff run signoff/mpa_top_eco.toml -j 6 $record_flag
+            check scan_en_top_eco make check-scan-en SCAN_EN_NAME=mpa_top_eco SCAN_EN_VIEWS=build/mpa_part_eco/views
         ) &
         eco_top_pid=$!
     fi
     check scan_shift_top make check-scan-top
     check reset_top make check-reset-top
     wait_parasitics build/signoff/mpa_top "$signoff_top_pid" || record top_parasitics FAIL 0 "(the top's sign-off run wrote no parasitics)"
+    check scan_en_top make check-scan-en SCAN_EN_NAME=mpa_top
     check flat_timing make flat-timing
     check targets make targets
     if [ $eco_status -eq 0 ]; then
@@ -190,10 +196,10 @@ fi
 # Every step of the run, so that one that did not run counts as failed
 not_run part_views top_synth top_floorplan top_bumps top_place top_cts top_grt top_route top_final \
     top_eco-parasitics top_eco top_eco-round2 \
-    signoff_part scan_shift_part reset_part eco_rtl eco_bench eco_bench_frozen eco_part eco_part_count \
-    signoff_part_eco eco_part_views scan_shift_part_eco reset_part_eco \
-    signoff_top eco_top_gds signoff_top_eco scan_shift_top reset_top flat_timing targets \
-    scan_shift_top_eco reset_top_eco flat_timing_eco targets_eco handoff
+    signoff_part scan_en_part scan_en_part_bad scan_shift_part reset_part eco_rtl eco_bench eco_bench_frozen \
+    eco_part eco_part_count eco_part_count_rewired signoff_part_eco scan_en_part_eco eco_part_views \
+    scan_shift_part_eco reset_part_eco signoff_top eco_top_gds signoff_top_eco scan_en_top_eco scan_en_top \
+    scan_shift_top reset_top flat_timing targets scan_shift_top_eco reset_top_eco flat_timing_eco targets_eco handoff
 [ -z "${SIGNOFF_RELEASE:-}" ] || not_run release_part_eco release_top_eco
 
 failed=$(grep -c ' FAIL ' "$summary")

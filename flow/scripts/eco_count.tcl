@@ -1,5 +1,5 @@
-# Cells that the ECO added, removed, resized or moved, against the frozen
-# partition's placed cells
+# Cells that the ECO added, removed, resized, moved or rewired, against the
+# frozen partition's placed cells
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set frozen_db [odb::dbDatabase_create]
@@ -20,6 +20,23 @@ proc eco_cells {block} {
         }
     }
     return [list $cells $fill]
+}
+
+# Signal pins and their nets; a pin without a net maps to an empty name
+proc eco_connections {block names} {
+    set connections {}
+    foreach name $names {
+        set pins {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set connections $name $pins
+    }
+    return $connections
 }
 lassign [eco_cells $frozen_block] before fill_before
 lassign [eco_cells $block] after fill_after
@@ -44,6 +61,23 @@ dict for {name entry} $after {
 dict for {name entry} $before {
     if {![dict exists $after $name]} {
         lappend removed $name
+    }
+}
+
+# A kept cell counts as rewired when any signal pin is on another net: a
+# spare taken into the new logic, or a frozen gate moved to a new net.
+set kept {}
+foreach name [dict keys $before] {
+    if {[dict exists $after $name]} {
+        lappend kept $name
+    }
+}
+set connections_before [eco_connections $frozen_block $kept]
+set connections_after [eco_connections $block $kept]
+set rewired {}
+foreach name $kept {
+    if {[dict get $connections_before $name] ne [dict get $connections_after $name]} {
+        lappend rewired $name
     }
 }
 
@@ -110,14 +144,21 @@ dict for {key value} $fixed_after {
     }
 }
 
+# Each cell counts once, whatever changed about it
 set total [dict size $before]
-set changed [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set distinct {}
+foreach name [concat $added $removed $resized $moved $rewired] {
+    dict set distinct $name 1
+}
+set changed [dict size $distinct]
 set percent [expr {100.0 * $changed / $total}]
 puts "frozen database: $::env(ECO_FROZEN_DB), $total placed cells"
 puts "ECO database:    $::env(ECO_DB), [dict size $after] placed cells"
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized moved rewired} {
     puts [format "%-8s %6d %s" $kind [llength [set $kind]] [lrange [lsort [set $kind]] 0 9]]
 }
+set placement_only [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+puts "added, removed, resized and moved alone (sign-off's figures): $placement_only"
 puts "spares put to use: $spares"
 puts "fill cells, not counted: $fill_removed taken out, $fill_added put in"
 set outline_verdict [expr {[llength $differences] ? "FAIL" : "PASS"}]

@@ -24,9 +24,10 @@ suppress_message STA 1212
 suppress_message STA 1010
 
 # Libraries
-# The kit's clock gates lose their falling CLK to GCLK arc once scan_en holds
-# them open, which stops every gated clock in shift. Sign-off and the flat
-# timing read the SEQ files without that condition, and so do the views.
+# The kit's clock gates lose their falling CLK to GCLK arc wherever scan_en
+# holds them open, which would stop every gated clock behind them. Sign-off
+# and the flat timing read the SEQ files without that condition, and so do
+# the views.
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if {[string match *_SEQ_* [file tail $lib]]} {
         set mended {}
