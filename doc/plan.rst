@@ -432,12 +432,18 @@ in eco/ that make applies to a copy in build/eco/src:
        to GDS in build/mpa_part_eco and counts the change. It needs the frozen
        database and sign-off parasitics newer than it.
    * - ``make eco-part-count``
-     - counts the cells added, removed, resized and moved against the frozen
-       database (fill, taps and macros aside), fails above 3%, and fails if
-       the outline, a pin or a macro differs
+     - counts the cells added, removed, resized, moved or rewired (a kept
+       cell with a signal pin on another net, such as a spare taken into the
+       new logic) against the frozen database, each cell once (fill, taps and
+       macros aside), fails above 3%, and fails if the outline, a pin or a
+       macro differs
    * - ``make eco-part-count-bad``
      - runs the count on the frozen run's placed database, and passes only
        when the count fails it
+   * - ``make eco-part-count-rewired``
+     - runs the count on a copy of the frozen database in which 5% of the
+       cells had one input moved to another net and nothing else changed,
+       and passes only when the count fails it
    * - ``make eco-part-views``
      - writes the ECO partition's views for the top, as ``make part-abstract``
        does for the frozen one
@@ -564,8 +570,9 @@ sign-off figures to the tenth of a picosecond.
    * - database ECO (``make eco-part``)
      - 96 new cells and 35 spares. 109 frozen cells changed threshold
        voltage in place, and none moved or was removed. 205 of 33,963 placed
-       cells changed (0.60%, limit 3%), with the outline, 1,000 pins and 18
-       macros unchanged (eco_part_2)
+       cells added or resized (0.60%, limit 3%), with the outline, 1,000 pins
+       and 18 macros unchanged (eco_part_2, counted before reused spares and
+       rewired cells were counted)
    * - setup at SS and hold at FF in the script
      - see the table below (eco_part_2)
    * - sign-off command on the ECO partition

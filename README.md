@@ -125,7 +125,8 @@ Two mutants survive the top's mutation check, both within its bars.
 
 runs tests/ci.sh: the specification and bench checks of both levels, coverage
 and the mutation check, the partition's flow through placement (scan included)
-with its floorplan, scan-chain and SDC rules, `signoff run --early` on the
+with its floorplan, scan-chain and SDC rules, the `scan_en` timing check and
+the ECO change count on the placed partition, `signoff run --early` on the
 placed partition and on the top's synthesized netlist, and the rule scripts on
 bad inputs. It ends with `N passed, M failed`.
 
@@ -155,10 +156,15 @@ own scripts for what the command does not check: the scan shift simulation
 through every chain (`make check-scan-part check-scan-top`), the four-state
 reset simulation in Icarus (`make check-reset-part check-reset-top`), flat
 timing across both levels with every partition instance's SPEF (`make
-flat-timing`) and the targets script (`make targets`: SLVT share, partition
-utilization, channels and aspect, clock at the partition pins, cell and macro
-counts). Each of these has a bad-input run that must fail (`make
-check-scan-bad check-reset-bad flat-timing-bad targets-bad`). It takes hours
+flat-timing`), the check that sign-off's shift mode times `scan_en` to every
+scan flop's SE pin, clock gate test enable and partition `scan_en` pin for
+setup and hold on each level's sign-off layout (`make check-scan-en`; flat
+timing counts the same), the late ECO's changed-cell count with rewired
+cells included (`make eco-part-count`) and the targets script (`make
+targets`: SLVT share, partition utilization, channels and aspect, clock at
+the partition pins, cell and macro counts). Each of these has a bad-input run
+that must fail (`make check-scan-bad check-reset-bad flat-timing-bad
+check-scan-en-bad eco-part-count-rewired targets-bad`). It takes hours
 and runs outside CI. `SIGNOFF_RELEASE=1 make signoff` is the release run: every
 sign-off run writes its figures to runs/signoff.csv (`--record`), and the ECO
 partition and the top with it are then judged again with `--release` (an
