@@ -124,6 +124,8 @@ missed=0
                 $1 == "RESULT" && NF == 3 && $3 ~ /^-?[0-9]+(\.[0-9]+)?$/ { value[$2] = $3; next }
                 $1 == "PATH" && NF == 6 && $2 ~ /^(setup|hold)$/ && $4 ~ /^-?[0-9.]+$/ { paths++; next }
                 $1 == "CLOCK" && (NF == 5 || NF == 6) { next }
+                $1 == "WORST" && NF == 6 && $2 ~ /^(setup|hold)$/ && $4 ~ /^-?[0-9.]+$/ { next }
+                $1 == "REFERENCE" && NF == 5 { next }
                 $1 == "ERROR" { error = substr($0, 7); next }
                 $1 == "DONE" && NF == 1 { done = 1; next }
                 { unparsed = unparsed ? unparsed : $0 }
@@ -152,6 +154,24 @@ missed=0
                 awk -v check=$check '$1 == "PATH" && $2 == check { printf "  %2d %9s  %s -> %s\n", $3, $4, $5, $6 }' \
                     "$out/flat_${mode}_$corner.txt" 2> /dev/null
             done
+        done
+    done
+    for check in setup hold; do
+        for mode in $modes; do
+            for corner in $corners; do
+                echo
+                echo "$check $mode $corner, worst endpoints of all path groups (slack_ps startpoint endpoint)"
+                awk -v check=$check '$1 == "WORST" && $2 == check { printf "  %2d %9s  %s -> %s\n", $3, $4, $5, $6 }' \
+                    "$out/flat_${mode}_$corner.txt" 2> /dev/null
+            done
+        done
+    done
+    echo
+    for mode in $modes; do
+        for corner in $corners; do
+            awk -v name="$mode $corner" '$1 == "REFERENCE" { print "port budgets " name ": " $2 " from " $3 ", top mean " $4 " ps over " $5 " registers" }
+                $1 == "CLOCK" && $3 == "mean" { print "clock mean " name ": " $2 " " $4 " " $5 " ps over " $6 " registers" }' \
+                "$out/flat_${mode}_$corner.txt" 2> /dev/null
         done
     done
     echo

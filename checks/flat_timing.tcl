@@ -144,6 +144,28 @@ foreach {check side} {setup max hold min} {
 
 step slack
 
+# Worst endpoints of every path group, and the registers that the port
+# budgets count from
+foreach {check side} {setup max hold min} {
+    set ranked {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ranked [list [get_property $end slack] $end]
+    }
+    set rank 0
+    foreach pair [lrange [lsort -real -index 0 $ranked] 0 9] {
+        lassign $pair slack end
+        emit WORST $check [incr rank] [format %.1f $slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    }
+}
+foreach clock {clk_core clk_ring} {
+    if {![info exists ::mpa_budget_reference($clock)]} {
+        cannot "the constraints chose no reference register for the $clock port budgets"
+    }
+    lassign $::mpa_budget_reference($clock) label mean count
+    emit REFERENCE $clock $label $mean $count
+}
+
 # Shift mode times scan_en as data: a timed path to every SE pin of both
 # levels, for setup and for hold
 if {$::env(FLAT_MODE) eq "shift"} {

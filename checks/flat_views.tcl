@@ -158,8 +158,10 @@ if {[catch {read_spef $::env(VIEWS_TOP_SPEF)} message]} {
     cannot "SPEF $::env(VIEWS_TOP_SPEF): $message"
 }
 
-# Constraints, as the top's sign-off reads them
+# Constraints, as the top's sign-off reads them: its port budgets count
+# from the top's own registers, not the partitions' clock pins
 set ::clock_tree_built 1
+set ::mpa_top_own_registers 1
 if {[catch {source $::env(VIEWS_SDC)} message]} {
     cannot "$::env(VIEWS_SDC): $message"
 }

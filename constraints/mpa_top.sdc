@@ -39,10 +39,18 @@ if {[llength [get_lib_cells -quiet */fakeregfile_*]]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the registers. Flat
+# timing and the view comparison, which see the partitions' registers too,
+# set ::mpa_top_own_registers and count from the top's own, as sign-off does.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
+if {[info exists ::mpa_top_own_registers]} {
+    source [file join [file dirname [info script]] mpa_top_own_arrival.tcl]
+    set core [mpa_top_own_arrival clk_core]
+    set ring [mpa_top_own_arrival clk_ring]
+} else {
+    set core [at_mean_arrival clk_core]
+    set ring [at_mean_arrival clk_ring]
+}
 
 # Shift mode times every port at 4000.
 proc mpa_top_budget {direction clock max ports} {
