@@ -20,9 +20,22 @@ runs/release_9/part_final.png shows the routed partition.
 
 ## Status
 
-Both levels have **SIGNOFF PASS** from one release run, release_9: the
-partition, the top, the ECO partition and the top with it. The project's
-own flat timing still fails (below), so the design is not yet closed.
+The design is not signed off. release_9 gave **SIGNOFF PASS** at both
+levels, but under constraints in which no sign-off mode timed `scan_en`
+(func held it at 0 and shift at 1). Since f325ef2 the shift mode times it
+as data to every SE pin, clock gate test enable and partition `scan_en`
+pin, and the ECO count includes rewired cells. A development run of those
+constraints, dev_10 (`make signoff` on a checkout of 39f8154 with the new
+constraints and checks copied in, not a release; runs/README.rst, dev_10),
+passes every sign-off group of the partition and of the ECO partition but
+`record`, which fails on the timed endpoints and exceptions that the change
+moves until a release writes runs/signoff.csv again. The `scan_en` paths
+meet with margin (partition +4,882 ps setup and +102.7 ps hold at SS). A
+release run with these constraints is the next step. The project's own flat
+timing also failed in release_9; the cause of its setup miss is mended in
+d553a47 but not yet through a release (below).
+
+The figures below are release_9's unless a row says otherwise.
 
 The last release run, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
 clean checkout of 63bb686, build/ under /var/cache and empty; runs/README.rst,
@@ -43,10 +56,16 @@ release_9):
 - Own scripts (release_9): scan shift of all 56 chains, the reset
   simulation and the targets pass at both builds. Flat timing fails on
   the frozen build: func setup -6.2 ps at SS on 114 endpoints that cross
-  no partition pin (not traced; both levels' own sign-off meet setup).
-  With the ECO partition every flat slack is met (+0.1 ps setup at SS).
-  At both, the view comparison puts the partitions' `credit` to
-  `ms_credit` paths at FF 13.3 to 14.0 ps from flat timing (limit 10 ps).
+  no partition pin. With the ECO partition every flat slack is met
+  (+0.1 ps setup at SS). The miss came from the port budgets' reference:
+  flat timing counted from every register, the partitions' included, and
+  sign-off from the top's own, which sit about 9 ps earlier at SS (dev_10).
+  Since d553a47 flat timing counts as sign-off does; on dev_10's top before
+  its ECO stage it then reads the same TNS as the stage's own timing
+  (-521.0 against -522.7 ps). At both builds the view comparison puts the
+  partitions' `credit` to `ms_credit` paths at FF 13.3 to 14.0 ps from flat
+  timing (limit 10 ps); with one reference on both sides the gap stays
+  (13.2 ps, dev_10), and its cause is not traced.
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
@@ -59,7 +78,8 @@ release_7's top, runs east_shift_2, port skew 37.5 ps at SS with setup
 -4.5 ps and hold -7.1 ps left for its second round).
 
 signoff/pending holds no sign-off row; its one open item is the project's
-own flat timing.
+own flat timing. The `record` misses of dev_10 are not listed, since a
+release run writes the record before it compares.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,8 +107,9 @@ own flat timing.
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
 | static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_9 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.09%, VSS 0.97% (an estimate, partition power from its own run) | release_9 |
-| ECO changed cells | at most 3% of the partition's | 1.44% (479 of 33,317) | release_9 |
-| sign-off | SIGNOFF PASS | PASS for the partition, the ECO partition, the top and the top with the ECO partition | release_9 |
+| ECO changed cells | at most 3% of the partition's | 1.61% (536 of 33,332: 192 added, 316 resized, 43 rewired, each cell once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | dev_10 (not a release) |
+| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,882 / +102.7 ps at SS); top 10,016 of 10,016 before its ECO stage; flat 51,824 of 51,824 | dev_10 (not a release) |
+| sign-off | SIGNOFF PASS | PASS for all four in release_9, with `scan_en` untimed; with it timed (dev_10) the partition and the ECO partition fail only `record` | release_9, dev_10 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
