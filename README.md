@@ -64,8 +64,10 @@ release_9):
   its ECO stage it then reads the same TNS as the stage's own timing
   (-521.0 against -522.7 ps). At both builds the view comparison puts the
   partitions' `credit` to `ms_credit` paths at FF 13.3 to 14.0 ps from flat
-  timing (limit 10 ps); with one reference on both sides the gap stays
-  (13.2 ps, dev_10), and its cause is not traced.
+  timing (limit 10 ps). With one reference on both sides the gap stays
+  (13.2 ps, dev_10). It lies in the long wire behind the partition's BUFx2
+  port buffer, whose far-end slew the view's output arc does not see; a
+  stronger driver or a top buffer at each `ms_credit` pin is not tried.
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
