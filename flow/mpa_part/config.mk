@@ -92,6 +92,9 @@ export POST_GLOBAL_PLACE_TCL  = $(PART_HOOKS)/part_post_place.tcl
 # (flow/scripts/scan_stitch.tcl), so that the views time its wire as the
 # top does
 export SCAN_OUT_AT_PIN        = 1
+# Output port buffers farther than this (um) from their pins go to them
+# (flow/scripts/part_port_buffers.tcl).
+export PORT_BUFFER_REACH      = 10
 export PART_RECORD_REGISTERS  = u_unpack/record_data*
 
 # Clock tree. The macros' clock pins come off the tree before it is built and
