@@ -65,9 +65,11 @@ release_9):
   (-521.0 against -522.7 ps). At both builds the view comparison puts the
   partitions' `credit` to `ms_credit` paths at FF 13.3 to 14.0 ps from flat
   timing (limit 10 ps). With one reference on both sides the gap stays
-  (13.2 ps, dev_10). It lies in the long wire behind the partition's BUFx2
-  port buffer, whose far-end slew the view's output arc does not see; a
-  stronger driver or a top buffer at each `ms_credit` pin is not tried.
+  (13.2 ps, dev_10). It lies in the 26 um wire between the partition's
+  `ms_credit` port buffer and its pin, whose far-end slew the view's output
+  arc does not see. Since 59169a6 every output port buffer farther than
+  10 um from its pin is moved to it after global placement; that has been
+  run through placement only.
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
