@@ -5,7 +5,7 @@ The meshlet primitive assembler has two levels. ``mpa_top`` is the block that ch
 integration sees. It holds ``PARTITIONS`` copies of the hardened partition
 ``mpa_part`` (``u_part0`` to ``u_part7`` for the default of 8), one per mesh-shader
 core. This document gives everything that can be seen at the ports and registers
-of both levels, to the bit and the cycle. The plan (doc/plan.rst) explains why the
+of both levels, to the bit and the cycle. The design plan explains why the
 design is built this way.
 
 Conventions

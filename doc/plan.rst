@@ -12,7 +12,7 @@ in the same order, and carries an 8-bit control ring through every partition.
 
 The block is built in ASAP7 at 1.125 GHz (889 ps at the SS corner, 0.63 V,
 100 C) with OpenROAD-flow-scripts and our own Tcl hooks. Everything seen at the
-ports and registers is specified in doc/interface.rst; this document explains how
+ports and registers is specified in the Interface specification; this document explains how
 the design meets it and derives its main sizes and margins.
 
 Names
@@ -40,7 +40,7 @@ Normal operation
 ----------------
 
 A core sends a meshlet as a header, its vertex positions and its primitive
-records (doc/interface.rst gives the beats). The partition's link receiver
+records (the Interface specification gives the beats). The partition's link receiver
 writes each beat into a small input FIFO and drains it into three stores: the
 meshlet table (one entry per meshlet), the vertex store (512 positions) and the
 primitive store (512 records). Each drained beat returns one credit. Once a
@@ -168,7 +168,7 @@ registers) have no reset; their valid bits do.
 A core reset alone discards every meshlet in flight and empties every queue.
 The cores' link senders and the dispatcher take the same reset, so credits and
 sequence numbers restart together. The partitions return their credits in a
-fixed window after the reset (doc/interface.rst), which gives every core a known
+fixed window after the reset (Interface specification, Resets), which gives every core a known
 deadline to leave reset. After a core reset the partition's copy of the view
 enable is invalid, and unpack waits before its first meshlet until the ring side
 has delivered a value; the handshake runs continuously, so the delivery does not

@@ -16,14 +16,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted after synthesis; six chains from scan_in[k] to scan_out[k]"
 
-# Bits 143 to 131 of a link beat are reserved (doc/interface.rst, link beat
+# Bits 143 to 131 of a link beat are reserved (Interface specification, link beat
 # sideband); the partition never reads them.
 [[allow]]
 what = "unread_input"
 names = ["ms_data[131]", "ms_data[132]", "ms_data[133]", "ms_data[134]", "ms_data[135]", "ms_data[136]", "ms_data[137]", "ms_data[138]", "ms_data[139]", "ms_data[140]", "ms_data[141]", "ms_data[142]", "ms_data[143]"]
 reason = "reserved sideband bits of the link beat"
 
-# Ring and core crossings, all inside the ring bridge (doc/interface.rst,
+# Ring and core crossings, all inside the ring bridge (Interface specification,
 # control ring). The request and acknowledge each enter a two-flop
 # synchronizer; the two held values are loaded only under the synchronized
 # handshake of the capturing side and stay still while it is high.
