@@ -31,7 +31,9 @@ passes every sign-off group of the partition and of the ECO partition but
 `record`, which fails on the timed endpoints and exceptions that the change
 moves until a release writes runs/signoff.csv again. The `scan_en` paths
 meet with margin (partition +4,882 ps setup and +102.7 ps hold at SS). A
-release run with these constraints is the next step. The project's own flat
+release run with these constraints is the next step. dev_10's top misses
+setup by 4.9 ps at SS on 26 `setup_ready` paths, because its second ECO
+round swapped east-branch leaves that were already within target. The project's own flat
 timing also failed in release_9; the cause of its setup miss is mended in
 d553a47 but not yet through a release (below).
 
