@@ -173,11 +173,27 @@ proc top_east_mean {pins} {
 # branch's mean takes its SLVT twin, so the latest groups come earlier and
 # the earliest stay, and setup_ready's worst paths, which end on the
 # earliest leaves, lose nothing.
+#
+# A later round (TOP_ECO_IF_NEEDED) whose latest register already stands
+# within TOP_ECO_EAST_TARGET swaps none: the band rule only narrows the
+# branch for the target, and each swap moves registers that end
+# setup_ready's paths earlier (dev_10's second round: three swaps at
+# 39.2 ps against 42, setup -2.4 to -5.6 ps).
 set band $::env(TOP_ECO_EAST_BAND)
+set target $::env(TOP_ECO_EAST_TARGET)
+set band_rule 1
+if {[env_var_equals TOP_ECO_IF_NEEDED 1]} {
+    lassign [top_east_arrival_spread $east_pins] spread mean latest_pin count
+    if {$spread <= $target} {
+        set band_rule 0
+        puts [format "east branch: later round, latest %s at %.1f ps after the mean, within %.1f ps: no band swaps" \
+            $latest_pin $spread $target]
+    }
+}
 set branch_swaps 0
 foreach entry [top_east_buffers $east_root] {
     lassign $entry inst depth registers
-    if {$inst eq $east_root || ![llength $registers]} {
+    if {!$band_rule || $inst eq $east_root || ![llength $registers]} {
         continue
     }
     set master [$inst getMaster]
@@ -196,7 +212,6 @@ foreach entry [top_east_buffers $east_root] {
 }
 puts "east branch: $branch_swaps of its buffers swapped to SLVT"
 
-set target $::env(TOP_ECO_EAST_TARGET)
 lassign [top_east_arrival_spread $east_pins] spread mean latest_pin count
 puts [format "east branch: %d registers, %d delay cells of its own; latest %s at %.1f ps after the mean of %d registers (%.1f ps), target %.1f ps" \
     [llength $east_pins] [llength $chain] $latest_pin $spread $count $mean $target]
