@@ -100,11 +100,25 @@ release() {
 eco_part_v=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.v
 eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
 
+# SIGNOFF_FROM=STAGE resumes a run that stopped in the partition's flow at
+# STAGE (one of the stages below, e.g. eco): the stages before it are not
+# run again, their databases in build/ are used as they are, and the
+# summary lists them as kept. Every later step runs as in a whole run.
 # 1. The partition to GDS with its four ECO rounds
 (
+    from=${SIGNOFF_FROM:-}
     for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3 eco-round4 eco-round5; do
+        if [ -n "$from" ] && [ "$stage" != "$from" ]; then
+            record part_$stage kept 0 "(run before the resume at $from)"
+            continue
+        fi
+        from=""
         flow part_$stage make part-$stage
     done
+    if [ -n "$from" ]; then
+        echo "SIGNOFF_FROM=$from is no stage of the partition's flow"
+        exit 1
+    fi
 )
 if [ $? -ne 0 ]; then
     echo "make signoff: the partition flow stopped (build/signoff_summary)"
