@@ -147,6 +147,26 @@ TOP_ECO_EAST_SHIFT ?= 1
 TOP_ECO_EAST_TARGET ?= 42
 TOP_ECO_EAST_BAND ?= 4
 export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET TOP_ECO_EAST_BAND
+# TOP_ECO_SINK_MOVE=1 moves each register clock pin more than
+# TOP_ECO_SINK_REACH um from its leaf buffer to the nearest leaf buffer of
+# the same branch within that reach, ahead of the east branch shift
+# (top_eco_sink_move.tcl). On dev_10's routed top only
+# u_order_ctrl.written_q was over 54 um from its leaf (101 um).
+TOP_ECO_SINK_MOVE ?= 1
+TOP_ECO_SINK_REACH ?= 60
+export TOP_ECO_SINK_MOVE TOP_ECO_SINK_REACH
+# TOP_ECO_LEAF_SKEW=1 gives the clock leaves of registers that still miss
+# setup after the repairs a slower master where setup's total negative
+# slack improves, hold at both corners stays at or above the lower of its
+# value before and TOP_ECO_LEAF_HOLD ps, and the leaf's latest register
+# stands no more than TOP_ECO_LEAF_LIMIT ps after the mean at SS
+# (top_eco_leaf_skew.tcl). The limit reads late arrivals, 1 ps over the
+# east branch's target and under sign-off's 44.45 ps port skew on midway
+# arrivals.
+TOP_ECO_LEAF_SKEW ?= 1
+TOP_ECO_LEAF_HOLD ?= 3
+TOP_ECO_LEAF_LIMIT ?= 43
+export TOP_ECO_LEAF_SKEW TOP_ECO_LEAF_HOLD TOP_ECO_LEAF_LIMIT
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mpa_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/mpa_top/eco
 TOP_ECO_SPEF   ?= build/signoff/mpa_top_pre_eco/parasitics

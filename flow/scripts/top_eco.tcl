@@ -124,6 +124,15 @@ if {![env_var_equals TOP_ECO_CLOCK 0]} {
     source [file join [file dirname [info script]] top_eco_clock.tcl]
 }
 
+# Registers far from their clock leaf to the nearest leaf of their branch
+# (top_eco_sink_move.tcl), ahead of the branch shift, which reads the
+# latest register. A fault in it stops the move alone.
+if {[env_var_equals TOP_ECO_SINK_MOVE 1]} {
+    if {[catch {source [file join [file dirname [info script]] top_eco_sink_move.tcl]} message]} {
+        puts "sink move stopped: $message"
+    }
+}
+
 # The output register's branch earlier by its own delay cells' SLVT twins
 # (top_eco_east_shift.tcl), ahead of the repairs. A fault in it stops the
 # shift alone: it is reported and the repairs go on.
@@ -142,6 +151,15 @@ if {[catch {repair_timing_helper -setup} message]} {
 }
 repair_timing_helper -hold
 top_eco_slack repaired
+
+# The clock leaves of registers still missing setup a little later
+# (top_eco_leaf_skew.tcl). A fault in it stops the step alone.
+if {[env_var_equals TOP_ECO_LEAF_SKEW 1]} {
+    if {[catch {source [file join [file dirname [info script]] top_eco_leaf_skew.tcl]} message]} {
+        puts "leaf skew stopped: $message"
+    }
+    top_eco_slack leaf_skew
+}
 
 # The output register's late clock leaves (top_eco_ports.tcl)
 if {![env_var_equals TOP_ECO_PORTS 0]} {
