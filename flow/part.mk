@@ -182,13 +182,20 @@ part-eco-round4:
 # hold at FF on its own timing, and sign-off read -0.09 ps on one path into
 # the link receiver's FIFO (u_link_rx/input_beat[112] to
 # g_fifo[2].entry_beat[112]). Hold is repaired to 2 ps, no net is split, and
-# the power pins are already cut.
+# the power pins are already cut. A register clock pin over 60 ps at SS
+# counts as a miss too and is mended first, by a move to another leaf of
+# its parent or a larger leaf driver, where timing allows
+# (part_eco_clock_slew.tcl): release_10's fourth round left
+# u_link_rx/input_beat[112]/CLK at 72.4 ps at SS and 63.8 ps at TT.
+PART_ECO_CLOCK_SLEW_HOLD ?= 2
+PART_ECO_CLOCK_SLEW_SKEW ?= 40
+export PART_ECO_CLOCK_SLEW_HOLD PART_ECO_CLOCK_SLEW_SKEW
 part-eco-round5:
 	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "run part-eco-round4 first"; exit 1; }
 	cp $(PART_ECO_RESULTS)/5_route.odb $(PART_ECO_RESULTS)/5_route_round4.odb
 	signoff run signoff/mpa_part.toml -j 8 --only parasitics --out build/signoff/mpa_part_round4
 	$(MAKE) -f flow/part.mk part-eco PART_ECO_FROM=5_route_round4.odb PART_ECO_SPEF=build/signoff/mpa_part_round4/parasitics \
-	  PART_ECO_SPLIT=0 PART_ECO_IF_NEEDED=1 HOLD_SLACK_MARGIN=2
+	  PART_ECO_SPLIT=0 PART_ECO_IF_NEEDED=1 HOLD_SLACK_MARGIN=2 PART_ECO_CLOCK_SLEW=60
 
 # Floorplan rules on the placed database and the flow's settings
 part-check:

@@ -1354,6 +1354,30 @@ if {[llength $detoured]} {
     eco_slack rerouted
 }
 
+# The cells on each path of a list of path ends, from its start (or from its
+# end, with reverse 1), read before any cell changes: a master swap and the
+# timing update after it free the path ends, and reading one afterwards
+# crashed OpenROAD in release_10 (signal 11 after the first loop's 538
+# swaps, in the frozen gates' loop, whose hold check updates timing).
+proc eco_path_insts {ends reverse} {
+    set paths {}
+    foreach end $ends {
+        set pins [[$end path] pins]
+        if {$reverse} {
+            set pins [lreverse $pins]
+        }
+        set insts {}
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            lappend insts [sta::sta_to_db_inst [$pin instance]]
+        }
+        lappend paths $insts
+    }
+    return $paths
+}
+
 # A gate of the changed paths that still misses at SS takes the SLVT twin
 # of its master. The footprint and pins are the same, so the wires and the
 # parasitics stay.
@@ -1361,13 +1385,9 @@ set route_margin 5
 set swapped {}
 for {set round 0} {$round < 20} {incr round} {
     set count 0
-    foreach end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 100 \
-            -endpoint_path_count 1 -slack_max $route_margin] {
-        foreach pin [[$end path] pins] {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [$pin instance]]
+    foreach path [eco_path_insts [sta::find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max $route_margin] 0] {
+        foreach inst $path {
             set master [$inst getMaster]
             if {![dict exists $movable [$inst getName]] || [$master isSequential]
                 || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
@@ -1398,13 +1418,9 @@ set frozen_swapped {}
 set hold_floor [expr {min(0.0, [eco_worst_hold])}]
 for {set round 0} {$round < 20} {incr round} {
     set count 0
-    foreach end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 20 \
-            -endpoint_path_count 1 -slack_max 0] {
-        foreach pin [lreverse [[$end path] pins]] {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [$pin instance]]
+    foreach path [eco_path_insts [sta::find_timing_paths -path_delay max -corner slow -group_path_count 20 \
+            -endpoint_path_count 1 -slack_max 0] 1] {
+        foreach inst $path {
             set master [$inst getMaster]
             if {[$master isSequential] || [$master getType] ne "CORE"
                 || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]

@@ -87,9 +87,27 @@ if {[env_var_equals PART_ECO_IF_NEEDED 1]} {
             }
         }
     }
+    # A register clock pin over the clock slew threshold counts as a miss
+    # too (part_eco_clock_slew.tcl)
+    if {[env_var_exists_and_non_empty PART_ECO_CLOCK_SLEW]} {
+        set slow_clocks 0
+        foreach pin [get_pins -quiet -hierarchical */CLK] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
+                || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $::env(PART_ECO_CLOCK_SLEW)} {
+                incr slow_clocks
+            }
+        }
+        puts "part-eco: $slow_clocks register clock pins over $::env(PART_ECO_CLOCK_SLEW) ps"
+        incr misses $slow_clocks
+    }
     if {!$misses} {
         set file [open $::env(RESULTS_DIR)/eco_nothing.txt w]
-        puts $file "part-eco: setup and hold met at both corners on [file tail [file dirname [file dirname $::env(PART_ECO_SLOW_SPEF)]]], nothing changed"
+        puts $file "part-eco: setup, hold and clock slew met at both corners on [file tail [file dirname [file dirname $::env(PART_ECO_SLOW_SPEF)]]], nothing changed"
         close $file
         exit 0
     }
@@ -110,6 +128,12 @@ foreach inst [$block getInsts] {
 # on u_link_rx/fifo_read_pointer[0] and u_pair_out/sending). The setup repair
 # stops there, and the changes it made up to then are kept.
 global_route -start_incremental
+
+# The last round's register clock pins over the clock slew threshold
+# (part_eco_clock_slew.tcl)
+if {[env_var_equals PART_ECO_IF_NEEDED 1] && [env_var_exists_and_non_empty PART_ECO_CLOCK_SLEW]} {
+    source [file join [file dirname [info script]] part_eco_clock_slew.tcl]
+}
 
 set part_split_free {}
 if {[env_var_equals PART_ECO_SPLIT 1] || [env_var_equals PART_ECO_SPLIT 2]} {
