@@ -24,22 +24,29 @@ The design is not signed off. release_9 gave **SIGNOFF PASS** at both
 levels, but under constraints in which no sign-off mode timed `scan_en`
 (func held it at 0 and shift at 1). Since f325ef2 the shift mode times it
 as data to every SE pin, clock gate test enable and partition `scan_en`
-pin, and the ECO count includes rewired cells. A development run of those
-constraints, dev_10 (`make signoff` on a checkout of 39f8154 with the new
-constraints and checks copied in, not a release; runs/README.rst, dev_10),
-passes every sign-off group of the partition and of the ECO partition but
-`record`, which fails on the timed endpoints and exceptions that the change
-moves until a release writes runs/signoff.csv again. The `scan_en` paths
-meet with margin (partition +4,882 ps setup and +102.7 ps hold at SS). A
-release run with these constraints is the next step. dev_10's top misses
-setup by 4.9 ps at SS on 26 `setup_ready` paths, because its second ECO
-round swapped east-branch leaves that were already within target. The project's own flat
-timing also failed in release_9; the cause of its setup miss is mended in
-d553a47 but not yet through a release (below).
+pin, and the ECO count includes rewired cells.
+
+The release run with those constraints, release_10
+(runs/README.rst, release_10):
+- Partition: **SIGNOFF FAIL** on one clock pin,
+  `u_link_rx/input_beat[112]`/CLK, at 63.8 ps at TT (limit 60). Every
+  other group passes: setup +10.4 ps at SS, hold +5.2 ps at FF, and
+  `scan_en` met at all 5,227 pins.
+- The late ECO: stopped by an OpenROAD crash, so the ECO partition and the
+  top with it were not built.
+- Both causes have fixes in 3b75cba, not yet through a release:
+  - On a copy of release_10's partition, the fifth ECO round moved that
+    pin to a leaf 3.5 um away. Sign-off then passes every group but
+    `record`, with clock slew 44.7 ps.
+  - The late ECO's SLVT loops no longer read freed path ends.
+- The top ECO's changes of 268643b and 2c55706 (runs/README.rst, dev_10's
+  second round again) took dev_10's top from -4.9 ps of setup at sign-off
+  to -0.41 ps.
+- A release run of 3b75cba is the next step.
 
 The figures below are release_9's unless a row says otherwise.
 
-The last release run, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
+The last release run that signed off, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
 clean checkout of 63bb686, build/ under /var/cache and empty; runs/README.rst,
 release_9):
 
@@ -170,9 +177,12 @@ partition's final database), its views `make part-abstract`
 mode, netlist, SPEF and GDS in build/mpa_part/views, one mode and corner a
 session), the top's flow `make top-synth top-floorplan top-place top-bumps
 top-cts top-grt top-route top-final`, its ECO stage `make top-eco-parasitics
-top-eco top-eco-round2` (repair on the sign-off parasitics, the changed nets
-routed again; the second round runs on the first's own extraction and
-changes nothing if setup and hold are met there), a design-time IR estimate of the top's grid
+top-eco top-eco-round2` (on the sign-off parasitics: registers more than
+60 um from their clock leaf moved to the nearest leaf of their branch, the
+output register's branch balanced, repair, then clock leaves of registers
+still missing setup given a slower master where hold and port skew allow;
+the changed nets routed again; the second round runs on the first's own
+extraction and changes nothing if setup and hold are met there), a design-time IR estimate of the top's grid
 `make top-ir-estimate`, the late ECO `make eco-rtl eco-bench eco-part
 eco-part-count eco-part-views eco-top-gds` (eco/) and the hand-off views
 `make handoff`.
