@@ -107,10 +107,10 @@ release run writes the record before it compares.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +10.8 ps (sign-off); ECO partition +1.1 ps | release_9 |
-| hold at FF, partition | 0 or better | +10.1 ps (sign-off); ECO partition +2.1 ps | release_9 |
-| clock slew, partition | at most 60 ps at TT | 47.1 ps; port skew 21.4 ps (ECO partition 36.8 ps) | release_9 |
-| pin slew, partition | at most 320 ps | none over (worst 288 ps); ECO partition none over (worst 290 ps) | release_9 |
+| setup at SS, partition | 0 or better | +10.4 ps (sign-off); release_9's ECO partition +1.1 ps (release_10 built none) | release_10, release_9 |
+| hold at FF, partition | 0 or better | +5.2 ps (sign-off); release_9's ECO partition +2.1 ps | release_10, release_9 |
+| clock slew, partition | at most 60 ps at TT | 63.8 ps on one pin (fails); 44.7 ps after 3b75cba's fifth round on a copy of that build (not a release); port skew 27.0 ps | release_10 |
+| pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); release_9's ECO partition none over (worst 290 ps) | release_10, release_9 |
 | setup at SS, top | 0 or better | +1.0 ps (sign-off) | release_9 |
 | hold, top | 0 or better | +3.5 ps at FF (sign-off) | release_9 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew 36.4 ps; port skew 37.3 ps | release_9 |
@@ -118,10 +118,10 @@ release run writes the record before it compares.
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | 0.94% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_9 |
+| static IR drop, partition | 1.0% | 0.96% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_10 |
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.09%, VSS 0.97% (an estimate, partition power from its own run) | release_9 |
 | ECO changed cells | at most 3% of the partition's | 1.61% (536 of 33,332: 192 added, 316 resized, 43 rewired, each cell once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | dev_10 (not a release) |
-| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,882 / +102.7 ps at SS); top 10,016 of 10,016 before its ECO stage; flat 51,824 of 51,824 | dev_10 (not a release) |
+| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS, release_10); top 10,016 of 10,016 before its ECO stage and flat 51,824 of 51,824 (dev_10, not a release) | release_10, dev_10 |
 | sign-off | SIGNOFF PASS | PASS for all four in release_9, with `scan_en` untimed; with it timed (dev_10) the partition and the ECO partition fail only `record` | release_9, dev_10 |
 
 Timing figures before routing use estimated parasitics, and every timing
