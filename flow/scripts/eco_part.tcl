@@ -1359,19 +1359,40 @@ if {[llength $detoured]} {
 # timing update after it free the path ends, and reading one afterwards
 # crashed OpenROAD in release_10 (signal 11 after the first loop's 538
 # swaps, in the frozen gates' loop, whose hold check updates timing).
+#
+# Only the data path's cells count: a path with propagated clocks begins
+# with its launch clock's tree, whose buffers are no gates of the path, and
+# a swap there would move every register's clock below it. So the cells up
+# to the launching register or macro are left out. On a copy of release_10's
+# build the late ECO gave the same result with and without this (504 and 8
+# swaps, setup -5.6 ps at SS).
 proc eco_path_insts {ends reverse} {
     set paths {}
     foreach end $ends {
-        set pins [[$end path] pins]
-        if {$reverse} {
-            set pins [lreverse $pins]
-        }
         set insts {}
-        foreach pin $pins {
+        foreach pin [[$end path] pins] {
             if {[$pin is_top_level_port]} {
                 continue
             }
             lappend insts [sta::sta_to_db_inst [$pin instance]]
+        }
+        # The launching register or macro (a clock gate of the tree is
+        # neither): the first one that is not the path's end
+        set last [llength $insts]
+        for {set index 0} {$index < $last} {incr index} {
+            set master [[lindex $insts $index] getMaster]
+            if {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]} {
+                break
+            }
+        }
+        if {$index < $last - 1 && [lindex $insts $index] ne [lindex $insts end]} {
+            while {$index < $last - 1 && [lindex $insts [expr {$index + 1}]] eq [lindex $insts $index]} {
+                incr index
+            }
+            set insts [lrange $insts $index+1 end]
+        }
+        if {$reverse} {
+            set insts [lreverse $insts]
         }
         lappend paths $insts
     }
