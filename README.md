@@ -34,6 +34,17 @@ The release run with those constraints, release_10
   `scan_en` met at all 5,227 pins.
 - The late ECO: stopped by an OpenROAD crash, so the ECO partition and the
   top with it were not built.
+- Top, built on the failing partition's views with 2c55706's top ECO:
+  - setup -1.73 ps at SS on 12 `setup_ready` paths into the output
+    register (`levels` fails on the partition);
+  - every other group that had ended passes, clocks among them;
+  - `scan_en` met at all 10,016 pins.
+- Flat timing reads the same -1.7 ps on the same paths. Its view
+  comparison now passes: 5.9 ps at most, against 14.0 ps in release_9.
+- The late ECO, run again on a copy of the mended partition, misses setup
+  by 5.6 ps at sign-off (2 endpoints into `u_link_rx/free_quads`).
+- A second top ECO round cannot repair `setup_ready`'s tree: its setup
+  repair stops on RSZ-0074 at that tree's nets (release_10 and dev_10).
 - Both causes have fixes in 3b75cba, not yet through a release:
   - On a copy of release_10's partition, the fifth ECO round moved that
     pin to a leaf 3.5 um away. Sign-off then passes every group but
@@ -42,7 +53,8 @@ The release run with those constraints, release_10
 - The top ECO's changes of 268643b and 2c55706 (runs/README.rst, dev_10's
   second round again) took dev_10's top from -4.9 ps of setup at sign-off
   to -0.41 ps.
-- A release run of 3b75cba is the next step.
+- Before the next release run, the late ECO's setup on the new partition
+  and the top's `setup_ready` window need mending.
 
 The figures below are release_9's unless a row says otherwise.
 
@@ -111,10 +123,10 @@ release run writes the record before it compares.
 | hold at FF, partition | 0 or better | +5.2 ps (sign-off); release_9's ECO partition +2.1 ps | release_10, release_9 |
 | clock slew, partition | at most 60 ps at TT | 63.8 ps on one pin (fails); 44.7 ps after 3b75cba's fifth round on a copy of that build (not a release); port skew 27.0 ps | release_10 |
 | pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); release_9's ECO partition none over (worst 290 ps) | release_10, release_9 |
-| setup at SS, top | 0 or better | +1.0 ps (sign-off) | release_9 |
+| setup at SS, top | 0 or better | -1.73 ps on 12 `setup_ready` endpoints (fails; sign-off, release_10); +1.0 ps in release_9 | release_10, release_9 |
 | hold, top | 0 or better | +3.5 ps at FF (sign-off) | release_9 |
 | clocks, top | slew 60 ps, port skew 44.45 ps | slew 36.4 ps; port skew 37.3 ps | release_9 |
-| flat timing | 0 or better | func setup -6.2 ps at SS on 114 endpoints (fails), hold +5.5 ps at FF; ECO build +0.1 ps and +1.7 ps; `ms_credit` view paths 13.3 to 14.0 ps apart (fails) | release_9 |
+| flat timing | 0 or better | func setup -1.7 ps at SS on the same 12 endpoints as sign-off (fails), hold +5.0 ps at FF; views within 5.9 ps of flat (limit 10); ECO build not built | release_10 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
@@ -122,7 +134,7 @@ release run writes the record before it compares.
 | static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.09%, VSS 0.97% (an estimate, partition power from its own run) | release_9 |
 | ECO changed cells | at most 3% of the partition's | 1.61% (536 of 33,332: 192 added, 316 resized, 43 rewired, each cell once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | dev_10 (not a release) |
 | `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS, release_10); top 10,016 of 10,016 before its ECO stage and flat 51,824 of 51,824 (dev_10, not a release) | release_10, dev_10 |
-| sign-off | SIGNOFF PASS | PASS for all four in release_9, with `scan_en` untimed; with it timed (dev_10) the partition and the ECO partition fail only `record` | release_9, dev_10 |
+| sign-off | SIGNOFF PASS | release_10 (`scan_en` timed): partition FAIL on one clock pin's slew, top FAIL on setup -1.73 ps and `levels`, ECO partition and its top not built; release_9 passed all four with `scan_en` untimed | release_10, release_9 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
