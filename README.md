@@ -183,8 +183,10 @@ part-eco-parasitics part-eco part-eco-round2 part-eco-round3 part-eco-round4 par
 (repair on the routed database with the sign-off parasitics, in the third
 round also long clock leaves and nets split by location, in the fourth long
 single wires buffered halfway with the changed nets timed on placement
-estimates, the changed nets routed again, the result installed as the
-partition's final database), its views `make part-abstract`
+estimates, in the fifth, only where its own extraction misses, register
+clock pins over 60 ps moved to another leaf or their leaf driver enlarged,
+the changed nets routed again, the result installed as the partition's
+final database), its views `make part-abstract`
 (abstract LEF, Liberty models for SS, TT and FF in func, shift and the flow's
 mode, netlist, SPEF and GDS in build/mpa_part/views, one mode and corner a
 session), the top's flow `make top-synth top-floorplan top-place top-bumps
