@@ -37,7 +37,8 @@ The release run with those constraints, release_10
 - Top, built on the failing partition's views with 2c55706's top ECO:
   - setup -1.73 ps at SS on 12 `setup_ready` paths into the output
     register (`levels` fails on the partition);
-  - every other group that had ended passes, clocks among them;
+  - every other group passes: hold +5.0 ps at FF, port skew 39.4 ps,
+    clock slew 39.7 ps, drop 1.06% / 1.03% (an estimate);
   - `scan_en` met at all 10,016 pins.
 - Flat timing reads the same -1.7 ps on the same paths. Its view
   comparison now passes: 5.9 ps at most, against 14.0 ps in release_9.
