@@ -125,14 +125,14 @@ release run writes the record before it compares.
 | clock slew, partition | at most 60 ps at TT | 63.8 ps on one pin (fails); 44.7 ps after 3b75cba's fifth round on a copy of that build (not a release); port skew 27.0 ps | release_10 |
 | pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); release_9's ECO partition none over (worst 290 ps) | release_10, release_9 |
 | setup at SS, top | 0 or better | -1.73 ps on 12 `setup_ready` endpoints (fails; sign-off, release_10); +1.0 ps in release_9 | release_10, release_9 |
-| hold, top | 0 or better | +3.5 ps at FF (sign-off) | release_9 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | slew 36.4 ps; port skew 37.3 ps | release_9 |
+| hold, top | 0 or better | +5.0 ps at FF (sign-off) | release_10 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew 39.7 ps; port skew 39.4 ps | release_10 |
 | flat timing | 0 or better | func setup -1.7 ps at SS on the same 12 endpoints as sign-off (fails), hold +5.0 ps at FF; views within 5.9 ps of flat (limit 10); ECO build not built | release_10 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
 | static IR drop, partition | 1.0% | 0.96% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_10 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.09%, VSS 0.97% (an estimate, partition power from its own run) | release_9 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.06%, VSS 1.03% (an estimate, partition power from its own run) | release_10 |
 | ECO changed cells | at most 3% of the partition's | 1.61% (536 of 33,332: 192 added, 316 resized, 43 rewired, each cell once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | dev_10 (not a release) |
 | `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS, release_10); top 10,016 of 10,016 before its ECO stage and flat 51,824 of 51,824 (dev_10, not a release) | release_10, dev_10 |
 | sign-off | SIGNOFF PASS | release_10 (`scan_en` timed): partition FAIL on one clock pin's slew, top FAIL on setup -1.73 ps and `levels`, ECO partition and its top not built; release_9 passed all four with `scan_en` untimed | release_10, release_9 |
