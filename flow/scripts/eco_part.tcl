@@ -1223,7 +1223,53 @@ eco_parasitics
 eco_slack repaired
 eco_record_paths repaired
 
-# Wires of the changed nets only, then their global and detailed routes
+# The cells of the clock networks: every buffer, inverter and clock gate
+# from a clock's source port to the registers' and macros' clock pins. No
+# step after the route swaps one of them, since that moves the clock of
+# every register below it (on a copy of release_10's partition the frozen
+# gates' loop swapped eight, among them clkbuf_0_clk_core_regs, through a
+# register's path to itself, and hold went to +0.1 ps).
+proc eco_clock_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend queue [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $cells [$inst getName]] || [$master getType] ne "CORE"
+                || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    if {![dict size $cells]} {
+        error "no clock network cell found from the clocks' sources"
+    }
+    return $cells
+}
+set clock_cells [eco_clock_cells]
+puts "[dict size $clock_cells] cells on the clock networks, held at their masters after the route"
+
+# Wires of the changed nets, then their global and detailed routes
 set unrouted 0
 dict for {name value} $changed {
     set net [$block findNet $name]
@@ -1233,6 +1279,67 @@ dict for {name value} $changed {
     }
 }
 puts "removed the wires of $unrouted nets, [dict size $changed] nets changed or added"
+
+# The nets of every cell within a window around each new cell lose their
+# wires as well, so that the router lays the region's nets together instead
+# of fitting the new ones into what the frozen routes leave. On a copy of
+# release_10's partition, routing the changed nets alone gave the new taps
+# and the record registers' outputs wires four to six times their extent
+# (u_unpack/tap_73: 64.8 um, mostly on M5 and M6, for pins 11 um apart;
+# 2.1 fF estimated, 13.1 fF extracted), and setup went from +3.4 ps before
+# the route to -156.5 ps after it. Clock nets, nets with a port and nets of
+# more than 24 pins keep their wires.
+set window_margin [expr {round(2.0 * $dbu)}]
+set window_pins 24
+set windows {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box yMin] - $window_margin}] \
+        [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $window_margin}]]
+}
+set window_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [dict exists $clock_cells [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    dict set window_nets [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+set window_unrouted 0
+dict for {name net} $window_nets {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > $window_pins
+        || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set clock_net 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $clock_cells [[$iterm getInst] getName]]} {
+            set clock_net 1
+            break
+        }
+    }
+    if {$clock_net} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr window_unrouted
+}
+puts "removed the wires of $window_unrouted more nets within [expr {double($window_margin) / $dbu}] um of the [llength $added] new cells"
 
 # Cells whose pins the router found no access to in an earlier try (DRT-1231,
 # eco.mk) lose the wires of all their nets as well
@@ -1377,7 +1484,9 @@ proc eco_path_insts {ends reverse} {
             lappend insts [sta::sta_to_db_inst [$pin instance]]
         }
         # The launching register or macro (a clock gate of the tree is
-        # neither): the first one that is not the path's end
+        # neither): the first one, which may be the path's end as well on a
+        # register's path to itself. On a path from a port the first is the
+        # end, at the last place, and nothing is left out.
         set last [llength $insts]
         for {set index 0} {$index < $last} {incr index} {
             set master [[lindex $insts $index] getMaster]
@@ -1385,7 +1494,7 @@ proc eco_path_insts {ends reverse} {
                 break
             }
         }
-        if {$index < $last - 1 && [lindex $insts $index] ne [lindex $insts end]} {
+        if {$index < $last - 1} {
             while {$index < $last - 1 && [lindex $insts [expr {$index + 1}]] eq [lindex $insts $index]} {
                 incr index
             }
@@ -1443,7 +1552,7 @@ for {set round 0} {$round < 20} {incr round} {
             -endpoint_path_count 1 -slack_max 0] 1] {
         foreach inst $path {
             set master [$inst getMaster]
-            if {[$master isSequential] || [$master getType] ne "CORE"
+            if {[$master isSequential] || [$master getType] ne "CORE" || [dict exists $clock_cells [$inst getName]]
                 || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
                 || [$db findMaster $faster] eq "NULL"} {
                 continue
@@ -1493,7 +1602,8 @@ foreach name [dict keys $slow_drivers] {
         continue
     }
     set master [$inst getMaster]
-    if {[$master isSequential] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
+    if {[$master isSequential] || [dict exists $clock_cells $name]
+        || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster]
         || [$db findMaster $faster] eq "NULL"} {
         incr slew_kept
         continue
