@@ -1288,9 +1288,30 @@ puts "removed the wires of $unrouted nets, [dict size $changed] nets changed or 
 # (u_unpack/tap_73: 64.8 um, mostly on M5 and M6, for pins 11 um apart;
 # 2.1 fF estimated, 13.1 fF extracted), and setup went from +3.4 ps before
 # the route to -156.5 ps after it. Clock nets, nets with a port and nets of
-# more than 24 pins keep their wires.
+# more than 24 pins keep their wires, and so does every frozen net whose
+# paths have less than 40 ps of hold slack (at either corner) or 60 ps of
+# setup slack, since its delay may change either way once laid again: with
+# every net of the windows routed again (1,393 of them), setup after the
+# route read -61.3 ps, but hold at FF -35.1 ps (tns -3,838 ps).
 set window_margin [expr {round(2.0 * $dbu)}]
 set window_pins 24
+set window_hold 40
+set window_setup 60
+proc eco_net_slack {net property} {
+    set timing_net [get_nets -quiet [$net getName]]
+    if {$timing_net eq ""} {
+        error "no timing net for [$net getName]"
+    }
+    # In the timer's unit of time, ps here, as get_property gives it
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $timing_net] {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 set windows {}
 foreach inst $added {
     set box [$inst getBBox]
@@ -1321,9 +1342,15 @@ foreach inst [$block getInsts] {
     }
 }
 set window_unrouted 0
+set window_critical 0
 dict for {name net} $window_nets {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > $window_pins
         || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $changed $name]
+        && ([eco_net_slack $net slack_min] < $window_hold || [eco_net_slack $net slack_max] < $window_setup)} {
+        incr window_critical
         continue
     }
     set clock_net 0
@@ -1339,7 +1366,8 @@ dict for {name net} $window_nets {
     odb::dbWire_destroy [$net getWire]
     incr window_unrouted
 }
-puts "removed the wires of $window_unrouted more nets within [expr {double($window_margin) / $dbu}] um of the [llength $added] new cells"
+puts "removed the wires of $window_unrouted more nets within [expr {double($window_margin) / $dbu}] um of the [llength $added] new cells;\
+    $window_critical nets kept theirs for their hold or setup slack"
 
 # Cells whose pins the router found no access to in an earlier try (DRT-1231,
 # eco.mk) lose the wires of all their nets as well
