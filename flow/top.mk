@@ -155,6 +155,11 @@ export TOP_ECO_EAST_SHIFT TOP_ECO_EAST_TARGET TOP_ECO_EAST_BAND
 TOP_ECO_SINK_MOVE ?= 1
 TOP_ECO_SINK_REACH ?= 60
 export TOP_ECO_SINK_MOVE TOP_ECO_SINK_REACH
+# TOP_ECO_READY_SIZE=1 gives the cells of setup_ready's tree on paths that
+# still miss setup smaller masters where that is faster, with the same hold
+# floor (top_eco_ready_size.tcl).
+TOP_ECO_READY_SIZE ?= 1
+export TOP_ECO_READY_SIZE
 # TOP_ECO_LEAF_SKEW=1 gives the clock leaves of registers that still miss
 # setup after the repairs a slower master where setup's total negative
 # slack improves, hold at both corners stays at or above the lower of its

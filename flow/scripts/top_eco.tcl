@@ -152,6 +152,15 @@ if {[catch {repair_timing_helper -setup} message]} {
 repair_timing_helper -hold
 top_eco_slack repaired
 
+# setup_ready's tree resized where a smaller cell is faster
+# (top_eco_ready_size.tcl). A fault in it stops the step alone.
+if {[env_var_equals TOP_ECO_READY_SIZE 1]} {
+    if {[catch {source [file join [file dirname [info script]] top_eco_ready_size.tcl]} message]} {
+        puts "ready size stopped: $message"
+    }
+    top_eco_slack ready_size
+}
+
 # The clock leaves of registers still missing setup a little later
 # (top_eco_leaf_skew.tcl). A fault in it stops the step alone.
 if {[env_var_equals TOP_ECO_LEAF_SKEW 1]} {
