@@ -1269,7 +1269,7 @@ proc eco_clock_cells {} {
 set clock_cells [eco_clock_cells]
 puts "[dict size $clock_cells] cells on the clock networks, held at their masters after the route"
 
-# Wires of the changed nets, then their global and detailed routes
+# Wires of the changed nets only, then their global and detailed routes
 set unrouted 0
 dict for {name value} $changed {
     set net [$block findNet $name]
@@ -1279,95 +1279,6 @@ dict for {name value} $changed {
     }
 }
 puts "removed the wires of $unrouted nets, [dict size $changed] nets changed or added"
-
-# The nets of every cell within a window around each new cell lose their
-# wires as well, so that the router lays the region's nets together instead
-# of fitting the new ones into what the frozen routes leave. On a copy of
-# release_10's partition, routing the changed nets alone gave the new taps
-# and the record registers' outputs wires four to six times their extent
-# (u_unpack/tap_73: 64.8 um, mostly on M5 and M6, for pins 11 um apart;
-# 2.1 fF estimated, 13.1 fF extracted), and setup went from +3.4 ps before
-# the route to -156.5 ps after it. Clock nets, nets with a port and nets of
-# more than 24 pins keep their wires, and so does every frozen net whose
-# paths have less than 40 ps of hold slack (at either corner) or 60 ps of
-# setup slack, since its delay may change either way once laid again: with
-# every net of the windows routed again (1,393 of them), setup after the
-# route read -61.3 ps, but hold at FF -35.1 ps (tns -3,838 ps).
-set window_margin [expr {round(2.0 * $dbu)}]
-set window_pins 24
-set window_hold 40
-set window_setup 60
-proc eco_net_slack {net property} {
-    set timing_net [get_nets -quiet [$net getName]]
-    if {$timing_net eq ""} {
-        error "no timing net for [$net getName]"
-    }
-    # In the timer's unit of time, ps here, as get_property gives it
-    set worst 1e9
-    foreach pin [get_pins -quiet -of_objects $timing_net] {
-        set slack [get_property $pin $property]
-        if {[string is double -strict $slack] && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-set windows {}
-foreach inst $added {
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box yMin] - $window_margin}] \
-        [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $window_margin}]]
-}
-set window_nets {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [dict exists $clock_cells [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL"} {
-                    dict set window_nets [$net getName] $net
-                }
-            }
-            break
-        }
-    }
-}
-set window_unrouted 0
-set window_critical 0
-dict for {name net} $window_nets {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > $window_pins
-        || [$net getWire] eq "NULL"} {
-        continue
-    }
-    if {![dict exists $changed $name]
-        && ([eco_net_slack $net slack_min] < $window_hold || [eco_net_slack $net slack_max] < $window_setup)} {
-        incr window_critical
-        continue
-    }
-    set clock_net 0
-    foreach iterm [$net getITerms] {
-        if {[dict exists $clock_cells [[$iterm getInst] getName]]} {
-            set clock_net 1
-            break
-        }
-    }
-    if {$clock_net} {
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr window_unrouted
-}
-puts "removed the wires of $window_unrouted more nets within [expr {double($window_margin) / $dbu}] um of the [llength $added] new cells;\
-    $window_critical nets kept theirs for their hold or setup slack"
 
 # Cells whose pins the router found no access to in an earlier try (DRT-1231,
 # eco.mk) lose the wires of all their nets as well
