@@ -194,8 +194,10 @@ session), the top's flow `make top-synth top-floorplan top-place top-bumps
 top-cts top-grt top-route top-final`, its ECO stage `make top-eco-parasitics
 top-eco top-eco-round2` (on the sign-off parasitics: registers more than
 60 um from their clock leaf moved to the nearest leaf of their branch, the
-output register's branch balanced, repair, then clock leaves of registers
-still missing setup given a slower master where hold and port skew allow;
+output register's branch balanced, repair, then the cells of `setup_ready`'s
+tree on paths still missing setup given a smaller master where that is
+faster, then clock leaves of registers still missing setup given a slower
+master where hold and port skew allow;
 the changed nets routed again; the second round runs on the first's own
 extraction and changes nothing if setup and hold are met there), a design-time IR estimate of the top's grid
 `make top-ir-estimate`, the late ECO `make eco-rtl eco-bench eco-part
@@ -222,7 +224,10 @@ sign-off run writes its figures to runs/signoff.csv (`--record`), and the ECO
 partition and the top with it are then judged again with `--release` (an
 open item fails) in build/signoff/mpa_part_eco_release and
 mpa_top_eco_release. The command refuses the two flags together, since a
-release compares its figures with the record.
+release compares its figures with the record. `SIGNOFF_FROM=STAGE` (a stage
+of the partition's flow, e.g. `eco-round5`) resumes a run at that stage with
+the databases of the earlier stages as build/ holds them; the summary lists
+those stages as kept.
 
 ## Layout of the repository
 
