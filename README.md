@@ -20,48 +20,63 @@ runs/release_9/part_final.png shows the routed partition.
 
 ## Status
 
-The design is not signed off. release_9 gave **SIGNOFF PASS** at both
-levels, but under constraints in which no sign-off mode timed `scan_en`
-(func held it at 0 and shift at 1). Since f325ef2 the shift mode times it
-as data to every SE pin, clock gate test enable and partition `scan_en`
-pin, and the ECO count includes rewired cells.
+The design is not signed off. The latest release run, release_11
+(runs/README.rst, release_11), signs off the partition; the ECO partition,
+the top and the top with the ECO partition fail. It ran `SIGNOFF_RELEASE=1
+SIGNOFF_FROM=eco-round5 make signoff` on a clean checkout of 3cf37d3 (moved
+to d91798f before its late ECO and to da8a006 before its top ECO), with
+release_10's partition stages up to the fourth ECO round kept.
 
-The release run with those constraints, release_10
-(runs/README.rst, release_10):
-- Partition: **SIGNOFF FAIL** on one clock pin,
-  `u_link_rx/input_beat[112]`/CLK, at 63.8 ps at TT (limit 60). Every
-  other group passes: setup +10.4 ps at SS, hold +5.2 ps at FF, and
-  `scan_en` met at all 5,227 pins.
-- The late ECO: stopped by an OpenROAD crash, so the ECO partition and the
-  top with it were not built.
-- Top, built on the failing partition's views with 2c55706's top ECO:
-  - setup -1.73 ps at SS on 12 `setup_ready` paths into the output
-    register (`levels` fails on the partition);
-  - every other group passes: hold +5.0 ps at FF, port skew 39.4 ps,
-    clock slew 39.7 ps, drop 1.06% / 1.03% (an estimate);
-  - `scan_en` met at all 10,016 pins.
-- Flat timing reads the same -1.7 ps on the same paths. Its view
-  comparison now passes: 5.9 ps at most, against 14.0 ps in release_9.
-- The late ECO, run again on a copy of the mended partition, misses setup
-  by 5.6 ps at sign-off (2 endpoints into `u_link_rx/free_quads`).
-- A second top ECO round cannot repair `setup_ready`'s tree: its setup
-  repair stops on RSZ-0074 at that tree's nets (release_10 and dev_10).
-- Both causes have fixes in 3b75cba, not yet through a release:
-  - On a copy of release_10's partition, the fifth ECO round moved that
-    pin to a leaf 3.5 um away. Sign-off then passes every group but
-    `record`, with clock slew 44.7 ps.
-  - The late ECO's SLVT loops no longer read freed path ends.
-- The top ECO's changes of 268643b and 2c55706 (runs/README.rst, dev_10's
-  second round again) took dev_10's top from -4.9 ps of setup at sign-off
-  to -0.41 ps.
-- Before the next release run, the late ECO's setup on the new partition
-  and the top's `setup_ready` window need mending.
+- Partition (`mpa_part`, release_11): **SIGNOFF PASS**, 28 groups. Setup
+  +10.4 ps at SS, hold +5.2 ps at FF, port skew 27.0 ps at SS, clock slew
+  44.7 ps at TT with no pin over 60 ps (the fifth ECO round moved
+  `u_link_rx/input_beat[112]`/CLK to another leaf), no pin over the slew
+  limit, drop 0.93% VDD and 0.75% VSS. `scan_en` is met at all 5,227 pins
+  (+4,930 ps setup, +57.8 ps hold at SS). Scan shift (6 chains) and the
+  reset simulation pass.
+- Late ECO and ECO partition (`mpa_part_eco`, release_11): **SIGNOFF
+  FAIL** on setup -181.0 ps at SS (375 endpoints) and on slew at two pins.
+  698 of 33,611 placed cells changed (2.08%, with rewired cells). Before its
+  route the change met setup (+3.4 ps); the route laid the new and changed
+  nets through a congested region with long detours (a new net of pins
+  6 um apart came out 185.5 um long).
+- Top (`mpa_top`, release_11): **SIGNOFF FAIL**, 28 groups pass (`levels`
+  included), `slack` fails: setup -2.34 ps at SS on 12 `setup_ready`
+  endpoints into output groups 6 and 7 (tns -10.1 ps). Hold +5.2 ps at FF
+  and +6.8 ps at TT, port skew 39.7 ps at SS (limit 44.45 ps), clock slew
+  37.0 ps at TT, drop 1.05% VDD and 1.03% VSS (an estimate). `scan_en` is
+  met at all 10,016 pins; scan shift (56 chains), the reset simulation and
+  the targets pass.
+- Top with the ECO partition (`mpa_top_eco`, release_11): **SIGNOFF FAIL**
+  on the same setup and on `levels` (the ECO partition's FAIL).
+- Flat timing (release_11): fails only func setup at SS, -2.3 ps on the
+  same 12 endpoints, so it agrees with sign-off; its view comparison
+  passes (6.2 ps at most, limit 10). With the ECO partition it reads the
+  ECO's -181.0 ps.
 
-The figures below are release_9's unless a row says otherwise.
+What is open:
 
-The last release run that signed off, release_9 (`SIGNOFF_RELEASE=1 make signoff` from a
-clean checkout of 63bb686, build/ under /var/cache and empty; runs/README.rst,
-release_9):
+- The late ECO's route. On the same partition and change its outcome
+  ranged from -61 to -338 ps after the route over five tries (route windows
+  of two kinds, placement padding, stronger taps; runs/README.rst,
+  release_11). In each, the weak record registers' output nets, laid again
+  because each gains a tap, and the taps are the worst steps.
+- The top's `setup_ready` window. In release_11 the output groups' worst
+  paths lie between +9.4 ps (group 3) and -2.3 ps (group 6) at SS, and hold
+  on the same port's paths leaves +6.8 ps at TT. The top ECO's new tree sizing (da8a006) took release_11's first
+  round from -5.8 to +0.8 ps on its own timing, but the second round read
+  -2.5 ps on the first round's extraction.
+- signoff/pending lists no sign-off row: these misses are the design's,
+  not the command's, and its one open item is the project's own flat
+  timing.
+
+The last release run that signed off all four builds, release_9
+(`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 63bb686, build/
+under /var/cache and empty; runs/README.rst, release_9), did so under
+constraints in which no sign-off mode timed `scan_en` (func held it at 0
+and shift at 1). Since f325ef2 the shift mode times it as data to every SE
+pin, clock gate test enable and partition `scan_en` pin, and the ECO count
+includes rewired cells. release_9's figures:
 
 - Partition (`mpa_part`, release_9): **SIGNOFF PASS**, 28 groups. Setup
   +10.8 ps at SS, hold +10.1 ps at FF, port skew 21.4 ps at SS, clock slew
@@ -90,8 +105,9 @@ release_9):
   (13.2 ps, dev_10). It lies in the 26 um wire between the partition's
   `ms_credit` port buffer and its pin, whose far-end slew the view's output
   arc does not see. Since 59169a6 every output port buffer farther than
-  10 um from its pin is moved to it after global placement; that has been
-  run through placement only.
+  10 um from its pin is moved to it after global placement; in release_10
+  and release_11, the runs routed with it, the view comparison's largest gap
+  is 5.9 and 6.2 ps.
 
 release_9 carries, over release_8: the partition's fifth ECO round
 (22ebf78; it ran and found nothing to mend, since the fourth round's result
@@ -103,9 +119,7 @@ balance with setup repair on every failing endpoint (294dad9, 1fab569; on
 release_7's top, runs east_shift_2, port skew 37.5 ps at SS with setup
 -4.5 ps and hold -7.1 ps left for its second round).
 
-signoff/pending holds no sign-off row; its one open item is the project's
-own flat timing. The `record` misses of dev_10 are not listed, since a
-release run writes the record before it compares.
+Each row of this table names the run that measured it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -120,22 +134,22 @@ release run writes the record before it compares.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +10.4 ps (sign-off); release_9's ECO partition +1.1 ps (release_10 built none) | release_10, release_9 |
-| hold at FF, partition | 0 or better | +5.2 ps (sign-off); release_9's ECO partition +2.1 ps | release_10, release_9 |
-| clock slew, partition | at most 60 ps at TT | 63.8 ps on one pin (fails); 44.7 ps after 3b75cba's fifth round on a copy of that build (not a release); port skew 27.0 ps | release_10 |
-| pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); release_9's ECO partition none over (worst 290 ps) | release_10, release_9 |
-| setup at SS, top | 0 or better | -1.73 ps on 12 `setup_ready` endpoints (fails; sign-off, release_10); +1.0 ps in release_9 | release_10, release_9 |
-| hold, top | 0 or better | +5.0 ps at FF (sign-off) | release_10 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | slew 39.7 ps; port skew 39.4 ps | release_10 |
-| flat timing | 0 or better | func setup -1.7 ps at SS on the same 12 endpoints as sign-off (fails), hold +5.0 ps at FF; views within 5.9 ps of flat (limit 10); ECO build not built | release_10 |
+| setup at SS, partition | 0 or better | +10.4 ps (sign-off); ECO partition -181.0 ps (fails) | release_11 |
+| hold at FF, partition | 0 or better | +5.2 ps (sign-off); ECO partition +5.4 ps on its own timing | release_11 |
+| clock slew, partition | at most 60 ps at TT | 44.7 ps, no pin over; port skew 27.0 ps | release_11 |
+| pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); ECO partition 2 pins over (472 ps at `eco_keep_3/B`, fails) | release_11 |
+| setup at SS, top | 0 or better | -2.34 ps on 12 `setup_ready` endpoints (fails; sign-off); +1.0 ps in release_9 | release_11, release_9 |
+| hold, top | 0 or better | +5.2 ps at FF, +6.8 ps at TT (sign-off) | release_11 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew 37.0 ps; port skew 39.7 ps | release_11 |
+| flat timing | 0 or better | func setup -2.3 ps at SS on the same 12 endpoints as sign-off (fails), hold +5.0 ps at FF; views within 6.2 ps of flat (limit 10); ECO build -181.0 ps | release_11 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
 | SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | 0.96% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_10 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.06%, VSS 1.03% (an estimate, partition power from its own run) | release_10 |
-| ECO changed cells | at most 3% of the partition's | 1.61% (536 of 33,332: 192 added, 316 resized, 43 rewired, each cell once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | dev_10 (not a release) |
-| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS, release_10); top 10,016 of 10,016 before its ECO stage and flat 51,824 of 51,824 (dev_10, not a release) | release_10, dev_10 |
-| sign-off | SIGNOFF PASS | release_10 (`scan_en` timed): partition FAIL on one clock pin's slew, top FAIL on setup -1.73 ps and `levels`, ECO partition and its top not built; release_9 passed all four with `scan_en` untimed | release_10, release_9 |
+| static IR drop, partition | 1.0% | 0.93% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_11 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.05%, VSS 1.03% (an estimate, partition power from its own run) | release_11 |
+| ECO changed cells | at most 3% of the partition's | 2.08% (698 of 33,611, added, resized and rewired cells, each once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | release_11 |
+| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS); top 10,016 of 10,016 (+1,944 / +150.7 ps at SS) | release_11 |
+| sign-off | SIGNOFF PASS | release_11 (`scan_en` timed): partition PASS; ECO partition FAIL (setup -181.0 ps, slew); top FAIL (setup -2.34 ps); top with the ECO partition FAIL (setup, `levels`); release_9 passed all four with `scan_en` untimed | release_11, release_9 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
