@@ -56,6 +56,8 @@ ECO_PART_FROZEN  ?= build/mpa_part/results/asap7/mpa_part/base
 ECO_PART_SPEF    ?= build/signoff/mpa_part/parasitics
 ECO_PART_THREADS ?= 4
 ECO_PART_LIMIT   ?= 3
+# Layer reserve of the ECO's incremental global route (eco_part.tcl)
+ECO_PART_GRT_ADJUSTMENT ?= 0
 ECO_PART_WORK     = build/mpa_part_eco
 ECO_PART_RESULTS  = $(ECO_PART_WORK)/results/asap7/mpa_part/base
 ECO_PART_REPORTS  = $(ECO_PART_WORK)/reports/asap7/mpa_part/base
@@ -88,6 +90,7 @@ eco-part:
 	for try in 1 2 3 4; do \
 	  $(ECO_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" ECO_FROZEN_DB=$(abspath $(ECO_PART_FROZEN))/6_final.odb \
 	    ECO_SPEF=$(abspath $(ECO_PART_SPEF)) ECO_NETLIST=$(abspath $(ECO_PART_RESULTS))/1_2_yosys.v \
+	    ECO_PART_GRT_ADJUSTMENT=$(ECO_PART_GRT_ADJUSTMENT) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_part.tcl RUN_LOG_NAME_STEM=5_4_eco run && break; \
 	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(ECO_PART_LOGS)/5_4_eco.log | \
 	    awk '{ sub(/\/[^\/]*$$/, "", $$3); print $$3 }' > $(ECO_PART_RESULTS)/eco_unroute_new.txt; \

@@ -104,10 +104,19 @@ puts "$antennas_before nets break an antenna rule before the change"
 
 puts "renamed [expr {[llength $renamed] / 3}] cells and nets for the parasitics"
 
-# Incremental global routing follows every edit from here on
+# Incremental global routing follows every edit from here on. The flow's
+# layer reserve (GRT_LAYER_ADJUSTMENT, 15%) is for the first global route,
+# before any wire exists. Here the frozen nets' routes already take their
+# tracks, and with the reserve on top of them the changed nets found the
+# region beside unpack's macros full and went round it: on a copy of
+# release_11's partition their guides ran 4,903 um against 3,201 um of
+# half-perimeter, one net of 17 um over 83 um, and in release_11 a net of
+# pins 6 um apart was routed 185.5 um long. Without the reserve
+# (ECO_PART_GRT_ADJUSTMENT, 0) the same guides ran 4,038 um, the longest
+# 52 um; the detailed route has the tracks that the reserve held back.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ECO_PART_GRT_ADJUSTMENT)
 global_route -start_incremental
 
 # Resynthesized unpack: cells, the net each pin is on, drivers and readers
@@ -718,6 +727,22 @@ for {set record 0} {$record < $records} {incr record} {
     }
 }
 
+# The record registers that feed the copied logic take their SLVT twin,
+# which keeps the footprint and the pins, so that their wires stay: their
+# clock-to-output time starts every path of the change, and no step after
+# the route swaps a register. On a copy of release_11's partition the
+# change's worst path went from -74.7 to -52.8 ps before the repair.
+set register_swaps {}
+dict for {key output} $taps {
+    set register [eco_register [lindex $key 0]]
+    set master [$register getMaster]
+    if {[regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL faster] && [$db findMaster $faster] ne "NULL"} {
+        $register swapMaster [$db findMaster $faster]
+        lappend register_swaps [list [$register getName] [$master getName] $faster]
+    }
+}
+puts "[llength $register_swaps] record registers swapped to SLVT"
+
 # Registers and ports reached from a cell through logic, or "more" past the
 # limit
 proc eco_endpoints {inst limit} {
@@ -1307,6 +1332,52 @@ if {[file exists $unroute_file]} {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The global route's guides of the nets to route against their pins'
+# half-perimeter: a guide far longer than that is a detour that the
+# detailed route follows.
+proc eco_guide_report {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set guided 0.0
+    set spanned 0.0
+    set rows {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set length 0.0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {$length + double(max([$box dx], [$box dy]) - min([$box dx], [$box dy])) / $dbu}]
+        }
+        set guided [expr {$guided + $length}]
+        set spanned [expr {$spanned + $span}]
+        lappend rows [list [expr {$length - $span}] [$net getName] $span $length]
+    }
+    puts [format "global route: %d nets to route, guides %.1f um against %.1f um of half-perimeter" \
+        [llength $rows] $guided $spanned]
+    foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 4] {
+        puts [format "  %s: half-perimeter %.1f um, guides %.1f um" [lindex $row 1] [lindex $row 2] [lindex $row 3]]
+    }
+}
+eco_guide_report
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 set route_start [clock seconds]
@@ -1578,7 +1649,7 @@ foreach gate $removed {
 foreach cell $resized {
     puts $file "resized [join $cell { }]"
 }
-foreach cell $swapped {
+foreach cell [concat $register_swaps $swapped] {
     puts $file "swapped [join $cell { }]"
 }
 close $file
