@@ -101,21 +101,28 @@ eco_part_v=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.v
 eco_part_odb=build/mpa_part_eco/results/asap7/mpa_part/base/6_final.odb
 
 # SIGNOFF_FROM=STAGE resumes a run that stopped in the partition's flow at
-# STAGE (one of the stages below, e.g. eco): the stages before it are not
-# run again, their databases in build/ are used as they are, and the
-# summary lists them as kept. Every later step runs as in a whole run.
-# 1. The partition to GDS with its four ECO rounds
+# STAGE (one of the stages below, e.g. eco-round5), or in the top's flow at
+# top-STAGE (e.g. top-eco-round3): the flow stages before it are not run
+# again, their databases in build/ are used as they are, and the summary
+# lists them as kept. A top stage keeps every stage of the partition's
+# flow. Every sign-off run, check and later stage runs as in a whole run.
+part_from=${SIGNOFF_FROM:-}
+top_from=""
+case "$part_from" in
+    top-*) top_from=$part_from; part_from=all ;;
+esac
+# 1. The partition to GDS with its five ECO rounds
 (
-    from=${SIGNOFF_FROM:-}
+    from=$part_from
     for stage in synth floorplan place cts grt route final eco-parasitics eco eco-round2 eco-round3 eco-round4 eco-round5; do
         if [ -n "$from" ] && [ "$stage" != "$from" ]; then
-            record part_$stage kept 0 "(run before the resume at $from)"
+            record part_$stage kept 0 "(run before the resume at ${SIGNOFF_FROM})"
             continue
         fi
         from=""
         flow part_$stage make part-$stage
     done
-    if [ -n "$from" ]; then
+    if [ -n "$from" ] && [ "$from" != all ]; then
         echo "SIGNOFF_FROM=$from is no stage of the partition's flow"
         exit 1
     fi
@@ -137,13 +144,19 @@ fi
 
 (
     flow part_views make part-abstract
-    flow top_synth make top-synth
-    flow top_floorplan make top-floorplan
-    flow top_bumps make top-bumps
-    flow top_place make top-place
-    for stage in cts grt route final eco-parasitics eco eco-round2; do
+    from=$top_from
+    for stage in synth floorplan bumps place cts grt route final eco-parasitics eco eco-round2 eco-round3; do
+        if [ -n "$from" ] && [ "top-$stage" != "$from" ]; then
+            record top_$stage kept 0 "(run before the resume at $top_from)"
+            continue
+        fi
+        from=""
         flow top_$stage make top-$stage
     done
+    if [ -n "$from" ]; then
+        echo "SIGNOFF_FROM=$from is no stage of the top's flow"
+        exit 1
+    fi
 ) &
 top_pid=$!
 
@@ -159,12 +172,22 @@ top_pid=$!
     flow eco_part make eco-part
     check eco_part_count make eco-part-count
     check eco_part_count_rewired make eco-part-count-rewired
-    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $record_flag
-    check scan_en_part_eco make check-scan-en SCAN_EN_NAME=mpa_part_eco
+    # The views read the sign-off run's extraction, written minutes into
+    # the run, and the top's ECO sign-off waits for them.
+    check signoff_part_eco signoff run signoff/mpa_part_eco.toml -j 6 $record_flag &
+    signoff_part_eco_pid=$!
+    if ! wait_parasitics build/signoff/mpa_part_eco "$signoff_part_eco_pid"; then
+        wait "$signoff_part_eco_pid"
+        record part_eco_parasitics FAIL 0 "(the ECO partition's sign-off run wrote no parasitics)"
+        exit 1
+    fi
     flow eco_part_views make eco-part-views
     check scan_shift_part_eco make check-scan-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
     check reset_part_eco make check-reset-part CHECK_WORK=build/checks_eco CHECK_PART_NETLIST=$eco_part_v
-    release part_eco
+    wait "$signoff_part_eco_pid"
+    check scan_en_part_eco make check-scan-en SCAN_EN_NAME=mpa_part_eco
+    release part_eco &
+    wait
 ) &
 eco_pid=$!
 
@@ -209,7 +232,7 @@ fi
 
 # Every step of the run, so that one that did not run counts as failed
 not_run part_views top_synth top_floorplan top_bumps top_place top_cts top_grt top_route top_final \
-    top_eco-parasitics top_eco top_eco-round2 \
+    top_eco-parasitics top_eco top_eco-round2 top_eco-round3 \
     signoff_part scan_en_part scan_en_part_bad scan_shift_part reset_part eco_rtl eco_bench eco_bench_frozen \
     eco_part eco_part_count eco_part_count_rewired signoff_part_eco scan_en_part_eco eco_part_views \
     scan_shift_part_eco reset_part_eco signoff_top eco_top_gds signoff_top_eco scan_en_top_eco scan_en_top \

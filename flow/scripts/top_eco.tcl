@@ -170,6 +170,16 @@ if {[env_var_equals TOP_ECO_LEAF_SKEW 1]} {
     top_eco_slack leaf_skew
 }
 
+# setup_ready's tree buffers at the far end of a long input wire halfway
+# toward their drivers (top_eco_ready_move.tcl), after the steps that time
+# on the sign-off parasitics, since the moved cells' wires are not timed
+# before the route. A fault in it stops the step alone.
+if {[env_var_equals TOP_ECO_READY_MOVE 1]} {
+    if {[catch {source [file join [file dirname [info script]] top_eco_ready_move.tcl]} message]} {
+        puts "ready move stopped: $message"
+    }
+}
+
 # The output register's late clock leaves (top_eco_ports.tcl)
 if {![env_var_equals TOP_ECO_PORTS 0]} {
     source [file join [file dirname [info script]] top_eco_ports.tcl]
