@@ -120,6 +120,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set top_eco_free {}
+# Cells that a step moved among routed cells: the cells within 2 um of
+# each lose their routes before the route, as after a DRT-1231 stop
+# (top_eco_ready_move.tcl)
+set top_eco_clear {}
 if {![env_var_equals TOP_ECO_CLOCK 0]} {
     source [file join [file dirname [info script]] top_eco_clock.tcl]
 }
@@ -241,11 +245,19 @@ puts "removed the routes of $unrouted changed nets, [expr {[dict size $pins_afte
 # Cells whose pins the router found no access to in an earlier try (DRT-1231,
 # top.mk) lose the routes of all their nets as well. Going on in the same
 # session after the error left the stopped run's partial routes behind.
+# The cells that a step moved (top_eco_clear) are treated the same way from
+# the first try: on a copy of release_11's top (dev_12), after
+# top_ready_64 and top_ready_65 had moved beside the output register's
+# flops, the third round's first two tries stopped on the D pins of
+# u_out_fifo.g_out_group[2].data[24] and data[80], one beside each.
 set unroute_file $::env(RESULTS_DIR)/eco_unroute.txt
+set cells $top_eco_clear
 if {[file exists $unroute_file]} {
     set channel [open $unroute_file]
-    set cells [split [string trim [read $channel]] \n]
+    set cells [concat $cells [split [string trim [read $channel]] \n]]
     close $channel
+}
+if {[llength $cells]} {
     set near_cells 0
     foreach cell $cells {
         set inst [$block findInst $cell]
@@ -279,7 +291,7 @@ if {[file exists $unroute_file]} {
             }
         }
     }
-    puts "removed the routes of every net of [llength $cells] cells without pin access in an earlier try and of $near_cells cells within 2 um of them"
+    puts "removed the routes of every net of [llength $cells] cells moved by a step or without pin access in an earlier try and of $near_cells cells within 2 um of them"
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -16,7 +16,9 @@
 # later of rise and fall at SS) takes more than TOP_ECO_READY_WIRE ps, is
 # moved to the midpoint between its place and its driver's. It is listed in
 # top_eco_free, so that top_eco.tcl legalizes it, and its two nets are
-# routed again with the ECO's other changes. Its new wires are not timed
+# routed again with the ECO's other changes. It is listed in top_eco_clear
+# too, so that the cells within 2 um of its new place lose their routes
+# before the route. Its new wires are not timed
 # here: the round's own extraction and sign-off time them.
 
 set ready_wire $::env(TOP_ECO_READY_WIRE)
@@ -82,6 +84,7 @@ dict for {name inst} $ready_cells {
     $inst setLocation $nx $ny
     $inst setPlacementStatus PLACED
     lappend top_eco_free $name
+    lappend top_eco_clear $name
     incr ready_moved
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     puts [format "ready move: %s (%s) from (%.1f %.1f) to (%.1f %.1f) um, toward %s; input wire %.1f ps at SS" \
