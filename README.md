@@ -213,7 +213,11 @@ tree on paths still missing setup given a smaller master where that is
 faster, then clock leaves of registers still missing setup given a slower
 master where hold and port skew allow;
 the changed nets routed again; the second round runs on the first's own
-extraction and changes nothing if setup and hold are met there), a design-time IR estimate of the top's grid
+extraction and changes nothing if setup and hold are met there; the third,
+`make top-eco-round3`, runs the same way on the second's extraction and
+also moves the buffers of `setup_ready`'s tree that end a long input wire
+halfway toward their drivers, with the routes of the cells within 2 um
+of each taken up before the route), a design-time IR estimate of the top's grid
 `make top-ir-estimate`, the late ECO `make eco-rtl eco-bench eco-part
 eco-part-count eco-part-views eco-top-gds` (eco/) and the hand-off views
 `make handoff`.
@@ -239,9 +243,11 @@ partition and the top with it are then judged again with `--release` (an
 open item fails) in build/signoff/mpa_part_eco_release and
 mpa_top_eco_release. The command refuses the two flags together, since a
 release compares its figures with the record. `SIGNOFF_FROM=STAGE` (a stage
-of the partition's flow, e.g. `eco-round5`) resumes a run at that stage with
-the databases of the earlier stages as build/ holds them; the summary lists
-those stages as kept.
+of the partition's flow, e.g. `eco-round5`, or of the top's as
+`top-STAGE`, e.g. `top-eco-round3`, which keeps every partition stage)
+resumes a run at that stage with the databases of the earlier stages as
+build/ holds them; the summary lists those stages as kept, and every
+sign-off run and check runs again.
 
 ## Layout of the repository
 
