@@ -175,8 +175,11 @@ export TOP_ECO_LEAF_SKEW TOP_ECO_LEAF_HOLD TOP_ECO_LEAF_LIMIT
 # TOP_ECO_READY_MOVE=1 moves each buffer of setup_ready's tree on a path
 # with less than TOP_ECO_READY_MARGIN ps of setup slack, whose input wire
 # takes more than TOP_ECO_READY_WIRE ps at SS, halfway toward its driver,
-# after the other steps (top_eco_ready_move.tcl). Only the third round sets
-# it, so that the first two rounds stand as release_11 ran them.
+# after the other steps (top_eco_ready_move.tcl). No round sets it: in
+# release_12's third round it moved six buffers, and all four tries of the
+# route stopped on DRT-1231 at D pins of the output register's flops (one,
+# one, two and three pins; each try took the routes around the pins of the
+# tries before it and around the moved buffers).
 TOP_ECO_READY_MOVE ?= 0
 TOP_ECO_READY_WIRE ?= 20
 TOP_ECO_READY_MARGIN ?= 10
@@ -245,16 +248,16 @@ top-eco-round2:
 	  TOP_ECO_SPEF=build/signoff/mpa_top_round1/parasitics TOP_ECO_IF_NEEDED=1
 
 # A third round on the second round's result and its own extraction, only
-# if that misses, with setup_ready's tree buffers at the end of long input
-# wires moved toward their drivers (TOP_ECO_READY_MOVE). On release_11's
-# top the second round ended at -2.5 ps at SS on setup_ready's north
-# groups, with nothing left for its sizing and leaf steps to take.
+# if that misses. On release_11's top the second round ended at -2.5 ps at
+# SS on setup_ready's north groups, on the first round's extraction; on a
+# copy of it, the repair on the second round's own extraction reached
+# +0.4 ps with one cell resized (dev_12).
 top-eco-round3:
 	@test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "run top-eco-round2 first"; exit 1; }
 	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_round2.odb
 	signoff run signoff/mpa_top.toml -j 8 --only parasitics --out build/signoff/mpa_top_round2
 	$(MAKE) -f flow/top.mk top-eco TOP_ECO_FROM=5_route_round2.odb \
-	  TOP_ECO_SPEF=build/signoff/mpa_top_round2/parasitics TOP_ECO_IF_NEEDED=1 TOP_ECO_READY_MOVE=1
+	  TOP_ECO_SPEF=build/signoff/mpa_top_round2/parasitics TOP_ECO_IF_NEEDED=1
 
 # Floorplan rules on the placed database and the flow's settings
 top-check:
