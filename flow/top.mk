@@ -178,7 +178,7 @@ export TOP_ECO_LEAF_SKEW TOP_ECO_LEAF_HOLD TOP_ECO_LEAF_LIMIT
 # after the other steps (top_eco_ready_move.tcl). No round sets it: in
 # release_12's third round it moved six buffers, and all four tries of the
 # route stopped on DRT-1231 at D pins of the output register's flops (one,
-# one, two and three pins; each try took the routes around the pins of the
+# one, three and three pins; each try took the routes around the pins of the
 # tries before it and around the moved buffers).
 TOP_ECO_READY_MOVE ?= 0
 TOP_ECO_READY_WIRE ?= 20
