@@ -9,9 +9,9 @@ to the setup unit, returns buffer releases to the dispatcher and carries an
 8-bit control ring. The design is ASAP7 at 1.125 GHz (889 ps at SS), built
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/release_9/top_final.png" width="600" alt="routed top">
+<img src="runs/release_12/top_final.png" width="600" alt="routed top">
 
-The routed top after its ECO stage (runs/release_9): eight partitions in two rows, the lower row
+The routed top after its ECO stage (runs/release_12): eight partitions in two rows, the lower row
 mirrored, the spine between them with each column's register stacks under
 its partitions' `pair_data` pins, and the output FIFO at the east end
 against the setup pins. The clock ports enter on the north edge above the
@@ -20,104 +20,67 @@ runs/release_9/part_final.png shows the routed partition.
 
 ## Status
 
-The design is not signed off. The latest release run, release_11
-(runs/README.rst, release_11), signs off the partition; the ECO partition,
-the top and the top with the ECO partition fail. It ran `SIGNOFF_RELEASE=1
-SIGNOFF_FROM=eco-round5 make signoff` on a clean checkout of 3cf37d3 (moved
-to d91798f before its late ECO and to da8a006 before its top ECO), with
-release_10's partition stages up to the fourth ECO round kept.
+All four builds are signed off: the partition, the ECO partition, the top
+and the top with the ECO partition each give SIGNOFF PASS in release_12
+(runs/README.rst, release_12), with `scan_en` timed in shift mode and the
+ECO's count including rewired cells. release_12 ran `SIGNOFF_RELEASE=1
+SIGNOFF_FROM=top-eco-round3 make signoff` on a clean checkout of 27e96ed,
+with release_11's partition (every stage) and its top up to the second ECO
+round kept; its checkout was moved to e2cfb1d during the top's third ECO
+round. That round's tree move left DRT-1231 stops on all four tries of its
+route, and the top's branch stopped. f3316de takes the move out of the
+round; the round was run again without it in the same build, and the
+top's sign-off runs and checks after it were run by hand with
+tests/signoff.sh's commands and flags (`--record` included). So no single
+`make signoff` run has yet given all four results.
 
-- Partition (`mpa_part`, release_11): **SIGNOFF PASS**, 28 groups. Setup
-  +10.4 ps at SS, hold +5.2 ps at FF, port skew 27.0 ps at SS, clock slew
-  44.7 ps at TT with no pin over 60 ps (the fifth ECO round moved
-  `u_link_rx/input_beat[112]`/CLK to another leaf), no pin over the slew
-  limit, drop 0.93% VDD and 0.75% VSS. `scan_en` is met at all 5,227 pins
-  (+4,930 ps setup, +57.8 ps hold at SS). Scan shift (6 chains) and the
-  reset simulation pass.
-- Late ECO and ECO partition (`mpa_part_eco`, release_11): **SIGNOFF
-  FAIL** on setup -181.0 ps at SS (375 endpoints) and on slew at two pins.
-  698 of 33,611 placed cells changed (2.08%, with rewired cells). Before its
-  route the change met setup (+3.4 ps); the route laid the new and changed
-  nets through a congested region with long detours (a new net of pins
-  6 um apart came out 185.5 um long).
-- Top (`mpa_top`, release_11): **SIGNOFF FAIL**, 28 groups pass (`levels`
-  included), `slack` fails: setup -2.34 ps at SS on 12 `setup_ready`
-  endpoints into output groups 6 and 7 (tns -10.1 ps). Hold +5.2 ps at FF
+- Partition (`mpa_part`, release_12, release_11's database): **SIGNOFF
+  PASS**, 28 groups. Setup +10.4 ps at SS, hold +5.2 ps at FF, port skew
+  27.0 ps at SS, clock slew 44.7 ps at TT, no pin over the slew limit
+  (worst 295 ps at SS), drop 0.93% VDD and 0.75% VSS. `scan_en` is met at
+  all 5,227 pins. Scan shift (6 chains) and the reset simulation pass.
+- Late ECO and ECO partition (`mpa_part_eco`, release_12): **SIGNOFF
+  PASS**, 29 groups, and its `--release` run passes. 493 of 33,611 placed
+  cells changed (1.47%, reused spares and rewired cells included; limit
+  3%). Setup +12.4 ps at SS, hold +4.9 ps at FF, port skew 26.6 ps at SS,
+  clock slew 44.7 ps at TT, no pin over the slew limit (worst 297 ps),
+  drop 0.93% VDD and 0.75% VSS. The ECO's global route runs without the
+  flow's layer reserve and its record registers take their SLVT twins
+  (d4b71e6): -43.1 ps after the route, +12.4 ps after 176 SLVT swaps.
+  `scan_en` (5,227 pins), scan shift and the reset simulation pass.
+- Top (`mpa_top`, release_12): **SIGNOFF PASS**, 29 groups. Setup
+  +0.34 ps at SS on `setup_ready` into output group 6, hold +5.2 ps at FF
   and +6.8 ps at TT, port skew 39.7 ps at SS (limit 44.45 ps), clock slew
-  37.0 ps at TT, drop 1.05% VDD and 1.03% VSS (an estimate). `scan_en` is
-  met at all 10,016 pins; scan shift (56 chains), the reset simulation and
-  the targets pass.
-- Top with the ECO partition (`mpa_top_eco`, release_11): **SIGNOFF FAIL**
-  on the same setup and on `levels` (the ECO partition's FAIL).
-- Flat timing (release_11): fails only func setup at SS, -2.3 ps on the
-  same 12 endpoints, so it agrees with sign-off; its view comparison
-  passes (6.2 ps at most, limit 10). With the ECO partition it reads the
-  ECO's -181.0 ps.
+  37.0 ps at TT, no pin over the slew limit (worst 268 ps), drop 1.05% VDD
+  and 1.03% VSS (an estimate). The third ECO round's repair, on the second
+  round's own extraction, gave `top_ready_58` a BUFx12f and took setup
+  from -2.3 to +0.4 ps. `scan_en` is met at all 10,016 pins; scan shift
+  (56 chains), the reset simulation and the targets pass.
+- Top with the ECO partition (`mpa_top_eco`, release_12): **SIGNOFF
+  PASS**, 29 groups. Scan shift, the reset simulation, `scan_en` and the
+  targets pass. Its `--release` run was still running when this was
+  written (runs/README.rst, release_12).
+- Flat timing (release_12): passes at both builds. Func setup +0.4 ps at
+  SS, hold +5.0 ps at FF (+4.8 ps with the ECO partition); the view
+  comparison's largest gap is 6.2 ps (limit 10).
 
 What is open:
 
-- The late ECO's route. On the same partition and change its outcome
-  ranged from -61 to -338 ps after the route over five tries (route windows
-  of two kinds, placement padding, stronger taps; runs/README.rst,
-  release_11). In each, the weak record registers' output nets, laid again
-  because each gains a tap, and the taps are the worst steps.
-- The top's `setup_ready` window. In release_11 the output groups' worst
-  paths lie between +9.4 ps (group 3) and -2.3 ps (group 6) at SS, and hold
-  on the same port's paths leaves +6.8 ps at TT. The top ECO's new tree sizing (da8a006) took release_11's first
-  round from -5.8 to +0.8 ps on its own timing, but the second round read
-  -2.5 ps on the first round's extraction.
-- signoff/pending lists no sign-off row: these misses are the design's,
-  not the command's, and its one open item is the project's own flat
-  timing.
+- The top's setup margin on `setup_ready` is 0.34 ps at SS. The tree's
+  second level runs 114 um along the east edge on one net; moving its far
+  buffers toward the driver (top_eco_ready_move.tcl, off) would buy more,
+  but its route stopped on DRT-1231 at the output register's D pins on
+  every try. The step stays in the tree for a layout run that places the
+  tree that way from CTS.
+- DRT-1231 stops at the output register's flops recur in the top's ECO
+  routes (release_11's first round, dev_11, release_12's third round). The
+  flow's recipe routes again with the pin's neighbours unrouted, up to
+  four tries. Its cause in the router is not traced.
+- signoff/pending lists no row.
 
-The last release run that signed off all four builds, release_9
-(`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 63bb686, build/
-under /var/cache and empty; runs/README.rst, release_9), did so under
-constraints in which no sign-off mode timed `scan_en` (func held it at 0
-and shift at 1). Since f325ef2 the shift mode times it as data to every SE
-pin, clock gate test enable and partition `scan_en` pin, and the ECO count
-includes rewired cells. release_9's figures:
-
-- Partition (`mpa_part`, release_9): **SIGNOFF PASS**, 28 groups. Setup
-  +10.8 ps at SS, hold +10.1 ps at FF, port skew 21.4 ps at SS, clock slew
-  47.1 ps at TT, no pin over the slew limit, drop 0.94% VDD and 0.75% VSS.
-  Scan shift (6 chains) and the reset simulation pass.
-- Late ECO and ECO partition (`mpa_part_eco`, release_9): **SIGNOFF PASS**,
-  29 groups. 479 of 33,317 placed cells changed (1.44%, limit 3%); outline,
-  pins and macros unchanged; setup +1.1 ps, hold +2.1 ps, port skew
-  36.8 ps at SS.
-- Top (`mpa_top`, release_9): **SIGNOFF PASS**, 29 groups. Setup +1.0 ps
-  at SS, hold +3.5 ps at FF, port skew 37.3 ps at SS, clock slew 36.4 ps at
-  TT, drop 1.09% VDD and 0.97% VSS (an estimate). The top with the ECO
-  partition: **SIGNOFF PASS**, 29 groups.
-- Own scripts (release_9): scan shift of all 56 chains, the reset
-  simulation and the targets pass at both builds. Flat timing fails on
-  the frozen build: func setup -6.2 ps at SS on 114 endpoints that cross
-  no partition pin. With the ECO partition every flat slack is met
-  (+0.1 ps setup at SS). The miss came from the port budgets' reference:
-  flat timing counted from every register, the partitions' included, and
-  sign-off from the top's own, which sit about 9 ps earlier at SS (dev_10).
-  Since d553a47 flat timing counts as sign-off does; on dev_10's top before
-  its ECO stage it then reads the same TNS as the stage's own timing
-  (-521.0 against -522.7 ps). At both builds the view comparison puts the
-  partitions' `credit` to `ms_credit` paths at FF 13.3 to 14.0 ps from flat
-  timing (limit 10 ps). With one reference on both sides the gap stays
-  (13.2 ps, dev_10). It lies in the 26 um wire between the partition's
-  `ms_credit` port buffer and its pin, whose far-end slew the view's output
-  arc does not see. Since 59169a6 every output port buffer farther than
-  10 um from its pin is moved to it after global placement; in release_10
-  and release_11, the runs routed with it, the view comparison's largest gap
-  is 5.9 and 6.2 ps.
-
-release_9 carries, over release_8: the partition's fifth ECO round
-(22ebf78; it ran and found nothing to mend, since the fourth round's result
-met both corners), the late ECO's re-route of slow nets and its SLVT swaps
-of frozen gates on paths that still miss (35617c4; no net needed the
-re-route, 7 frozen gates were swapped, and setup went from the changed
-cells' -2.5 ps in release_8 to +1.1 ps here), and the top ECO's east branch
-balance with setup repair on every failing endpoint (294dad9, 1fab569; on
-release_7's top, runs east_shift_2, port skew 37.5 ps at SS with setup
--4.5 ps and hold -7.1 ps left for its second round).
+release_9 (runs/README.rst, release_9) signed off all four builds before
+`scan_en` was timed in any sign-off mode and before the ECO count included
+rewired cells; its record stays in runs/README.rst.
 
 Each row of this table names the run that measured it.
 
@@ -134,22 +97,22 @@ Each row of this table names the run that measured it.
 | partition die | 18,400 to 19,000 um2 | 18,699 um2 | release_5 |
 | block aspect, channels | about 2.2:1; channels at most 12 um | 2.221:1 (669.2 x 301.3 um); channels 4.32 um | release_5 |
 | scan chains | at most 1,500 flops each | 56 chains, the shift simulation passes all of them | release_5 |
-| setup at SS, partition | 0 or better | +10.4 ps (sign-off); ECO partition -181.0 ps (fails) | release_11 |
-| hold at FF, partition | 0 or better | +5.2 ps (sign-off); ECO partition +5.4 ps on its own timing | release_11 |
-| clock slew, partition | at most 60 ps at TT | 44.7 ps, no pin over; port skew 27.0 ps | release_11 |
-| pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); ECO partition 2 pins over (472 ps at `eco_keep_3/B`, fails) | release_11 |
-| setup at SS, top | 0 or better | -2.34 ps on 12 `setup_ready` endpoints (fails; sign-off); +1.0 ps in release_9 | release_11, release_9 |
-| hold, top | 0 or better | +5.2 ps at FF, +6.8 ps at TT (sign-off) | release_11 |
-| clocks, top | slew 60 ps, port skew 44.45 ps | slew 37.0 ps; port skew 39.7 ps | release_11 |
-| flat timing | 0 or better | func setup -2.3 ps at SS on the same 12 endpoints as sign-off (fails), hold +5.0 ps at FF; views within 6.2 ps of flat (limit 10); ECO build -181.0 ps | release_11 |
+| setup at SS, partition | 0 or better | +10.4 ps (sign-off); ECO partition +12.4 ps (sign-off) | release_12 |
+| hold at FF, partition | 0 or better | +5.2 ps (sign-off); ECO partition +4.9 ps (sign-off) | release_12 |
+| clock slew, partition | at most 60 ps at TT | 44.7 ps, no pin over; port skew 27.0 ps (ECO partition 44.7 ps, 26.6 ps) | release_12 |
+| pin slew, partition | at most 320 ps | none over (worst 295 ps at SS); ECO partition none over (worst 297 ps) | release_12 |
+| setup at SS, top | 0 or better | +0.34 ps on `setup_ready` into output group 6 (sign-off, both builds) | release_12 |
+| hold, top | 0 or better | +5.2 ps at FF, +6.8 ps at TT (sign-off) | release_12 |
+| clocks, top | slew 60 ps, port skew 44.45 ps | slew 37.0 ps; port skew 39.7 ps | release_12 |
+| flat timing | 0 or better | func setup +0.4 ps at SS, hold +5.0 ps at FF (ECO build +0.4 ps, +4.8 ps); views within 6.2 ps of flat (limit 10) | release_12 |
 | clock at the partitions' pins | within 27 ps of each other and of the top's registers | 23.1 ps apart; partitions -10.8 to +12.3 ps from the top's mean | release_5 |
 | routing, both levels | no overflow, no violation | 0 router violations; DRC and LVS pass | release_5 |
-| SLVT share | at most 28% | 1.3% overall (partition 1.1%, top 3.1%) | release_5 |
-| static IR drop, partition | 1.0% | 0.93% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate) | release_11 |
-| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.05%, VSS 1.03% (an estimate, partition power from its own run) | release_11 |
-| ECO changed cells | at most 3% of the partition's | 2.08% (698 of 33,611, added, resized and rewired cells, each once); release_9's 479 of 33,317 (1.44%) left out reused spares and rewired cells | release_11 |
-| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS); top 10,016 of 10,016 (+1,944 / +150.7 ps at SS) | release_11 |
-| sign-off | SIGNOFF PASS | release_11 (`scan_en` timed): partition PASS; ECO partition FAIL (setup -181.0 ps, slew); top FAIL (setup -2.34 ps); top with the ECO partition FAIL (setup, `levels`); release_9 passed all four with `scan_en` untimed | release_11, release_9 |
+| SLVT share | at most 28% | 1.4% overall (partition 1.1%, top 3.0%); ECO build 2.0% in the partition, 2.1% overall | release_12 |
+| static IR drop, partition | 1.0% | 0.93% VDD, 0.75% VSS with the pins in five pieces (sign-off ir group; macro power as specified, an estimate); the same in the ECO partition | release_12 |
+| static IR drop, top | 2.0% (the requirements' 3% a rail, shared) | VDD 1.05%, VSS 1.03% (an estimate, partition power from its own run) | release_12 |
+| ECO changed cells | at most 3% of the partition's | 1.47% (493 of 33,611: 192 added, 267 resized, 40 rewired, each cell once) | release_12 |
+| `scan_en` timed in shift mode | every SE pin, setup and hold | partition 5,227 of 5,227 (+4,930 / +57.8 ps at SS, the same in the ECO partition); top 10,016 of 10,016 (+1,944 / +150.7 ps at SS) at both builds | release_12 |
+| sign-off | SIGNOFF PASS | partition, ECO partition, top and top with the ECO partition all PASS (the top's two runs by hand after its third ECO round was run again; runs/README.rst, release_12) | release_12 |
 
 Timing figures before routing use estimated parasitics, and every timing
 figure rests on the fakeregfile macros' typical-only view with a 10% derate,
