@@ -58,8 +58,8 @@ tests/signoff.sh's commands and flags (`--record` included). So no single
   (56 chains), the reset simulation and the targets pass.
 - Top with the ECO partition (`mpa_top_eco`, release_12): **SIGNOFF
   PASS**, 29 groups. Scan shift, the reset simulation, `scan_en` and the
-  targets pass. Its `--release` run was still running when this was
-  written (runs/README.rst, release_12).
+  targets pass. Its `--release` run passes, 30 groups with `record`
+  compared.
 - Flat timing (release_12): passes at both builds. Func setup +0.4 ps at
   SS, hold +5.0 ps at FF (+4.8 ps with the ECO partition); the view
   comparison's largest gap is 6.2 ps (limit 10).
